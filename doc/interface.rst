@@ -1,0 +1,679 @@
+==========================
+ROOIBOS-DFU interface
+==========================
+
+1 Design
+========
+
+ROOIBOS-DFU (module ``dfu_top``) returns a 160-bit unpacked texture descriptor
+for each 32-bit bindless handle presented by one of 16 texture-addresser lanes.
+It holds four cache banks, one in each of four ``dfu_slice`` partitions, fetches
+missing descriptors from L2, and is configured over AXI4-Lite. A two-stage texel
+bus pipeline that shares the top netlist runs beside it.
+
+Every port is synchronous to the rising edge of ``clk`` except the AXI4-Lite
+port, which is synchronous to ``cfg_clk``. A valid/ready transfer takes place at
+each rising edge at which both signals are high. In this document edge n is the
+n-th rising edge of ``clk`` after a reference edge 0, and cycle n is the clock
+period that ends at edge n.
+
+2 Top-level ports
+=================
+
+2.1 Clock and resets
+--------------------
+
+The clock, reset and phase ports are listed below.
+
+=============  ===  =====  =======  ==============================================
+Port           Dir  Width  Clock    Meaning
+=============  ===  =====  =======  ==============================================
+``clk``        in   1               Core clock, 940 ps
+``rst_n``      in   1      clk      Core reset, active low, synchronous
+``cfg_rst_n``  in   1      clk      Configuration reset, active low, synchronous.
+                                    It also flushes the core (section 9).
+``cfg_clken``  in   1      clk      Enable of the ``cfg_clk`` gate. High in every
+                                    second cycle, in the cycle that ends at a
+                                    ``cfg_clk`` rising edge.
+=============  ===  =====  =======  ==============================================
+
+2.2 Lanes
+---------
+
+The lane ports are listed below. Lane i uses bit i of each one-bit-per-lane
+vector, handle bits [32i+31:32i] and descriptor bits [160i+159:160i].
+
+======================  ===  =====  =====  =======================================
+Port                    Dir  Width  Clock  Meaning
+======================  ===  =====  =====  =======================================
+``lane_req_valid``      in   16     clk    Request offered
+``lane_req_ready``      out  16     clk    Request can be taken. It depends only
+                                           on registered state.
+``lane_req_handle``     in   512    clk    Bindless handle, 32 bits per lane
+``lane_req_sampler``    in   16     clk    Type: 0 image, 1 sampler
+``lane_desc_valid``     out  16     clk    Descriptor offered
+``lane_desc_ready``     in   16     clk    Descriptor taken
+``lane_desc_data``      out  2560   clk    Unpacked descriptor, 160 bits per lane
+                                           (section 5.3)
+======================  ===  =====  =====  =======================================
+
+2.3 Texel bus
+-------------
+
+The texel bus ports are listed below.
+
+===================  ===  =====  =====  ===========================================
+Port                 Dir  Width  Clock  Meaning
+===================  ===  =====  =====  ===========================================
+``texel_in_valid``   in   1      clk    Beat from the texture L1
+``texel_in_data``    in   512    clk    Beat data
+``texel_out_valid``  out  1      clk    Beat to the filter, two cycles later
+``texel_out_data``   out  512    clk    Beat data, two cycles later
+===================  ===  =====  =====  ===========================================
+
+2.4 L2
+------
+
+The L2 miss request and fill ports are listed below.
+
+==================  ===  =====  =====  ============================================
+Port                Dir  Width  Clock  Meaning
+==================  ===  =====  =====  ============================================
+``l2_req_valid``    out  1      clk    Miss request offered
+``l2_req_ready``    in   1      clk    Miss request taken
+``l2_req_addr``     out  40     clk    Byte address of the 16-byte line, bits
+                                       [3:0] zero
+``l2_req_id``       out  8      clk    Request tag (section 6.2)
+``l2_fill_valid``   in   1      clk    Fill offered
+``l2_fill_ready``   out  1      clk    Fill can be taken. It depends only on
+                                       registered state.
+``l2_fill_id``      in   8      clk    The ``l2_req_id`` of the request answered
+``l2_fill_data``    in   128    clk    The 16-byte line, byte k in bits
+                                       [8k+7:8k]
+==================  ===  =====  =====  ============================================
+
+2.5 AXI4-Lite
+-------------
+
+The configuration port has the AXI4-Lite channels listed below. There is no
+protection signal. Addresses are byte addresses.
+
+=================  ===  =====  =========  =========================================
+Port               Dir  Width  Clock      Meaning
+=================  ===  =====  =========  =========================================
+``axi_awvalid``    in   1      cfg_clk    Write address offered
+``axi_awready``    out  1      cfg_clk    Write address taken
+``axi_awaddr``     in   12     cfg_clk    Write byte address
+``axi_wvalid``     in   1      cfg_clk    Write data offered
+``axi_wready``     out  1      cfg_clk    Write data taken
+``axi_wdata``      in   32     cfg_clk    Write data
+``axi_wstrb``      in   4      cfg_clk    Byte strobes
+``axi_bvalid``     out  1      cfg_clk    Write response offered
+``axi_bready``     in   1      cfg_clk    Write response taken
+``axi_bresp``      out  2      cfg_clk    Always OKAY (0)
+``axi_arvalid``    in   1      cfg_clk    Read address offered
+``axi_arready``    out  1      cfg_clk    Read address taken
+``axi_araddr``     in   12     cfg_clk    Read byte address
+``axi_rvalid``     out  1      cfg_clk    Read data offered
+``axi_rready``     in   1      cfg_clk    Read data taken
+``axi_rdata``      out  32     cfg_clk    Read data
+``axi_rresp``      out  2      cfg_clk    Always OKAY (0)
+=================  ===  =====  =========  =========================================
+
+2.6 Scan
+--------
+
+The scan ports are listed below. Chains [8s+7:8s] belong to slice s and chains
+[37:32] to the top's own logic.
+
+============  ===  =====  =====  ==================================================
+Port          Dir  Width  Clock  Meaning
+============  ===  =====  =====  ==================================================
+``scan_en``   in   1      clk    Scan shift enable and clock-gate test enable.
+                                 Held low in functional operation.
+``scan_in``   in   38     clk    Chain inputs
+``scan_out``  out  38     clk    Chain outputs. Undefined while ``scan_en`` is
+                                 low. The RTL drives 0 because chains are
+                                 stitched in the netlist.
+============  ===  =====  =====  ==================================================
+
+3 Slice ports
+=============
+
+Slice s (``slice_index`` = s) holds bank s and the global lanes 4s to 4s+3, its
+own lanes. Its neighbours are the horizontal slice s XOR 2, the vertical slice
+s XOR 1 and the diagonal slice s XOR 3. The instances are ``u_slice_nw`` (0),
+``u_slice_sw`` (1), ``u_slice_ne`` (2) and ``u_slice_se`` (3). Every port is on
+``clk``. The ports of ``dfu_slice`` are listed below.
+
+=======================  ===  =====  ==============================================
+Port                     Dir  Width  Meaning
+=======================  ===  =====  ==============================================
+``clk``                  in   1      Core clock
+``rst_n``                in   1      Registered core reset from the top
+``scan_en``              in   1      Scan shift enable
+``scan_in``              in   8      Chain inputs
+``scan_out``             out  8      Chain outputs
+``slice_index``          in   2      Bank number and lane group, tied at the top
+``lane_req_valid``       in   4      Own lanes, as at the top
+``lane_req_ready``       out  4      Own lanes
+``lane_req_handle``      in   128    Own lanes
+``lane_req_sampler``     in   4      Own lanes
+``lane_desc_valid``      out  4      Own lanes
+``lane_desc_ready``      in   4      Own lanes
+``lane_desc_data``       out  640    Own lanes
+``req_out_valid``        out  4      Own lanes' request buses, a one-cycle pulse
+                                     per request, from a register
+``req_out_bank``         out  8      Bank, 2 bits per lane
+``req_out_set``          out  32     Set, 8 bits per lane
+``req_out_tag``          out  88     Tag, 22 bits per lane
+``req_out_sampler``      out  4      Type, 1 bit per lane
+``req_in_h_*``           in   136    Horizontal neighbour's ``req_out_*``, same
+                                     five fields and widths
+``req_in_v_*``           in   136    Vertical neighbour's ``req_out_*``
+``req_in_d_*``           in   136    Diagonal neighbour's ``req_out_*``
+``bcast_out``            out  144    Bank broadcast from a register. Bits [127:0]
+                                     data, [143:128] lane mask by global lane.
+                                     A zero mask means no broadcast.
+``bcast_in_h``           in   144    Horizontal neighbour's ``bcast_out``
+``bcast_in_v``           in   144    Vertical neighbour's ``bcast_out``
+``bcast_in_d``           in   144    Diagonal neighbour's ``bcast_out``
+``credit_out``           out  16     Credits returned by this bank, one bit per
+                                     global lane, from a register
+``credit_in_h``          in   16     Horizontal neighbour's ``credit_out``
+``credit_in_v``          in   16     Vertical neighbour's ``credit_out``
+``credit_in_d``          in   16     Diagonal neighbour's ``credit_out``
+``miss_valid``           out  1      Miss request to the top
+``miss_ready``           in   1      Miss request taken by the top
+``miss_sampler``         out  1      Type of the missing line
+``miss_set``             out  8      Set of the missing line
+``miss_tag``             out  22     Tag of the missing line
+``miss_entry``           out  5      Window entry that waits for the fill
+``fill_valid``           in   1      Fill offered by the top
+``fill_ready``           out  1      Fill register free, from a register
+``fill_entry``           in   5      The ``miss_entry`` of the request answered
+``fill_data``            in   128    Line data. A sampler's 64 bits are in
+                                     [63:0].
+``cfg_image_count``      in   32     IMAGE_COUNT register
+``cfg_sampler_count``    in   32     SAMPLER_COUNT register
+``cfg_invalidate``       in   1      One-cycle pulse that starts a tag sweep
+=======================  ===  =====  ==============================================
+
+The three ``req_in`` groups each hold ``valid`` (4), ``bank`` (8), ``set``
+(32), ``tag`` (88) and ``sampler`` (4), in the order of the neighbour's own
+lanes. A bank takes the requests whose bank field equals its slice index.
+
+4 Lane interface
+================
+
+4.1 Requests
+------------
+
+A request is taken at each edge at which ``lane_req_valid`` and
+``lane_req_ready`` of its lane are both high. A lane need not hold an offered
+request until it is taken, because ``lane_req_ready`` does not depend on the
+inputs. Each lane takes at most one request per cycle.
+
+The handle is decoded as shown in the table below.
+
+===========  ==============  ======================================================
+Field        Handle bits     Use
+===========  ==============  ======================================================
+bank         [1:0]           Bank and slice that serve the line
+set          [9:2]           Set in the bank
+tag          [31:10]         Tag in the set
+===========  ==============  ======================================================
+
+A line is identified by its type, set and tag within its bank. An image handle
+is out of bounds if it is not below IMAGE_COUNT, and a sampler handle if it is
+not below SAMPLER_COUNT, in an unsigned 32-bit compare. Both counts reset to 0,
+so every handle is out of bounds until software sets them. An out-of-bounds
+request reaches no bank and sends nothing to L2. It is answered in its place in
+the lane's order with the null descriptor.
+
+4.2 Descriptors
+---------------
+
+Each lane returns one descriptor per request, in the order in which the lane's
+requests were taken. There is no ordering between lanes. A descriptor is taken
+at each edge at which ``lane_desc_valid`` and ``lane_desc_ready`` are both high.
+While ``lane_desc_valid`` is high and ``lane_desc_ready`` is low, the valid bit
+and the data hold. While ``lane_desc_valid`` is low, ``lane_desc_data`` keeps
+its value. It can change only at an edge at which a new descriptor is loaded or
+at which its slice is in reset (section 9).
+
+A return slot is reserved for each request when it is taken, so a lane that
+holds ``lane_desc_ready`` low delays only its own requests. The other lanes keep
+their throughput.
+
+5 Descriptor formats
+====================
+
+5.1 Image descriptor in memory
+------------------------------
+
+An image descriptor is one 16-byte line of the image heap. Its fields are listed
+below (bit 0 is the least significant bit of the fill data).
+
+===========  ========================  =============================================
+Bits         Field                     Notes
+===========  ========================  =============================================
+[39:0]       address[47:8]             Texel base, 256-byte aligned
+[53:40]      width_minus_1             14 bits
+[67:54]      height_minus_1            14 bits
+[78:68]      depth_minus_1             11 bits
+[82:79]      mip_levels_minus_1        4 bits
+[90:83]      format                    8 bits
+[93:91]      dimension                 3 bits
+[107:94]     row_pitch_minus_1         14 bits, in 64-byte units
+[119:108]    swizzle                   r [110:108], g [113:111], b [116:114],
+                                       a [119:117]
+[127:120]    reserved                  Ignored
+===========  ========================  =============================================
+
+5.2 Sampler descriptor in memory
+--------------------------------
+
+A sampler descriptor is 8 bytes, one half of a 16-byte line. Its fields are
+listed below.
+
+===========  ========================  =============================================
+Bits         Field                     Notes
+===========  ========================  =============================================
+[1:0]        mag_filter
+[3:2]        min_filter
+[5:4]        mip_filter
+[8:6]        address_u
+[11:9]       address_v
+[14:12]      address_w
+[27:15]      lod_bias                  Signed fixed point, 5 integer and 8
+                                       fraction bits
+[39:28]      min_lod                   Unsigned, 4 integer and 8 fraction bits
+[51:40]      max_lod                   Unsigned, 4 integer and 8 fraction bits
+[54:52]      max_anisotropy_log2
+[57:55]      compare_function
+[63:58]      border_color_index
+===========  ========================  =============================================
+
+5.3 Unpacked descriptor
+-----------------------
+
+The 160-bit descriptor on ``lane_desc_data`` has two common bits, shown below.
+Bits that no field uses are 0.
+
+===========  ========================  =============================================
+Bits         Field                     Value
+===========  ========================  =============================================
+[159]        fault                     1 for an out-of-bounds request
+[158]        kind                      0 image, 1 sampler (the request's type)
+[157:0]      body                      Image or sampler layout below
+===========  ========================  =============================================
+
+An image body is built from the memory fields as shown below.
+
+===========  ========================  =============================================
+Bits         Field                     Value
+===========  ========================  =============================================
+[47:0]       address                   {address[47:8], 8'h00}
+[62:48]      width                     width_minus_1 + 1
+[77:63]      height                    height_minus_1 + 1
+[89:78]      depth                     depth_minus_1 + 1
+[94:90]      mip_levels                mip_levels_minus_1 + 1
+[102:95]     format                    Copied
+[105:103]    dimension                 Copied
+[125:106]    row_pitch                 (row_pitch_minus_1 + 1) x 64, in bytes,
+                                       kept to 20 bits
+[137:126]    swizzle                   Copied, same order as in memory
+[157:138]    unused                    0
+===========  ========================  =============================================
+
+Note that the row pitch is kept to its low 20 bits, so a row_pitch_minus_1 of
+16,383 (a pitch of 2^20 bytes) unpacks to 0.
+
+A sampler body is built from the memory fields as shown below.
+
+===========  ========================  =============================================
+Bits         Field                     Value
+===========  ========================  =============================================
+[1:0]        mag_filter                Copied
+[3:2]        min_filter                Copied
+[5:4]        mip_filter                Copied
+[8:6]        address_u                 Copied
+[11:9]       address_v                 Copied
+[14:12]      address_w                 Copied
+[30:15]      lod_bias                  Sign-extended to 16 bits
+[42:31]      min_lod                   Copied
+[54:43]      max_lod                   The larger of max_lod and min_lod
+[59:55]      max_anisotropy            2^max_anisotropy_log2, at most 16
+[62:60]      compare_function          Copied
+[63]         compare_enable            1 if compare_function is not 0
+[69:64]      border_color_index        Copied
+[157:70]     unused                    0
+===========  ========================  =============================================
+
+The null descriptor answers an out-of-bounds request. Its fault bit is 1, its
+kind bit is the request's type and every other bit is 0.
+
+6 L2 interface
+==============
+
+6.1 Line addresses
+------------------
+
+The heap bases and counts come from the registers of section 7. The address of
+a request is formed as shown below, with all sums taken modulo 2^40.
+
+=========  ====================================  ==================================
+Type       Descriptor byte address               Line and half
+=========  ====================================  ==================================
+Image      IMAGE_BASE + 16 x handle              The descriptor is the whole line,
+                                                 half 0
+Sampler    SAMPLER_BASE + 8 x handle             Line is the address with bits
+                                                 [3:0] cleared. Half is address
+                                                 bit 3, 0 for fill bits [63:0].
+=========  ====================================  ==================================
+
+IMAGE_BASE is {IMAGE_BASE_HI[7:0], IMAGE_BASE_LO[31:4], 4'h0} and SAMPLER_BASE
+is {SAMPLER_BASE_HI[7:0], SAMPLER_BASE_LO[31:3], 3'h0}.
+
+6.2 Request tag
+---------------
+
+``l2_req_id`` carries the fields shown below, and the fill returns it unchanged
+on ``l2_fill_id``.
+
+=======  ============  ============================================================
+Bits     Field         Meaning
+=======  ============  ============================================================
+[7:6]    bank          Bank of the missing line (handle bits [1:0])
+[5:1]    entry         Window entry that waits, below the window depth
+[0]      half          Sampler half, 0 for an image line
+=======  ============  ============================================================
+
+6.3 Rules
+---------
+
+The rules of the L2 interface are listed below.
+
+* Once ``l2_req_valid`` is high, it stays high with ``l2_req_addr`` and
+  ``l2_req_id`` unchanged until the request is taken. A reset may withdraw an
+  offered request, and a withdrawn request was never issued.
+* The four banks' misses are granted round robin.
+* While any request is outstanding for a bank and line, that bank issues no
+  other request for the same line. When the two heaps do not overlap, no two
+  outstanding requests therefore carry the same address, half and bank. Two
+  banks can have requests for one address outstanding together (two sampler
+  halves), each with its own tag.
+* L2 answers every request it has taken with exactly one fill, in any order and
+  after any delay.
+* A fill is taken at each edge at which ``l2_fill_valid`` and ``l2_fill_ready``
+  are both high. The DFU does not rely on L2 holding an offered fill.
+* ``l2_fill_ready`` is low while the 64 staging entries are full and while the
+  top's core logic is in reset. A full staging is a normal state, because up to
+  96 misses can be outstanding.
+* Fills still owed at a core or configuration reset alone must still be
+  delivered. They are taken and dropped (section 9).
+* At a reset of both domains together, L2 must discard every fill still owed,
+  because the DFU forgets its outstanding requests.
+
+7 Configuration port
+====================
+
+7.1 Configuration clock
+-----------------------
+
+``cfg_clk`` is ``clk`` passed through a clock gate enabled by ``cfg_clken``, so
+it has a 1,880 ps period when ``cfg_clken`` is high in every second cycle. The
+SoC raises ``cfg_clken`` in the core cycle that ends at a rising edge of its
+AXI clock, so every ``cfg_clk`` rising edge coincides with an AXI clock rising
+edge. The AXI4-Lite inputs are sampled and the outputs change only at
+``cfg_clk`` rising edges.
+
+7.2 Transfers
+-------------
+
+The port takes one write and one read at a time, and they proceed
+independently. AW and W can arrive in either order or together. A write is
+performed once both have been taken, and its response follows at a later
+``cfg_clk`` edge. ``axi_awready`` and ``axi_wready`` stay low from the
+acceptance of their channel until the write response has been taken.
+``axi_arready`` stays low from the acceptance of a read address until its data
+has been taken. Responses are registered and hold until taken. Both responses
+are always OKAY.
+
+Address bits [1:0] are ignored. An unmapped address reads as 0 and ignores
+writes. Byte strobes are honoured for every writable register, and a byte whose
+strobe is low keeps its value.
+
+7.3 Register map
+----------------
+
+The registers are listed below. The configuration registers (RW) are reset only
+by ``cfg_rst_n``. The status registers (RO) belong to the core domain.
+
+=======  ==================  ======  =====  =====================================
+Offset   Name                Access  Reset  Contents
+=======  ==================  ======  =====  =====================================
+0x000    CTRL                RW      0      [0] INVALIDATE
+0x004    STATUS              RO      0      [0] INIT_BUSY, [1] L2_PENDING,
+                                            [2] STAGING_FULL
+0x010    IMAGE_BASE_LO       RW      0      Image heap base bits [31:4] in
+                                            [31:4]. Bits [3:0] read 0.
+0x014    IMAGE_BASE_HI       RW      0      Image heap base bits [39:32] in
+                                            [7:0]
+0x018    IMAGE_COUNT         RW      0      Number of image descriptors
+0x020    SAMPLER_BASE_LO     RW      0      Sampler heap base bits [31:3] in
+                                            [31:3]. Bits [2:0] read 0.
+0x024    SAMPLER_BASE_HI     RW      0      Sampler heap base bits [39:32] in
+                                            [7:0]
+0x028    SAMPLER_COUNT       RW      0      Number of sampler descriptors
+0x040    L2_REQUEST_COUNT    RO      0      L2 requests issued, wrapping at 2^32
+0x044    L2_FILL_COUNT       RO      0      Fills taken for live requests
+0x048    L2_OUTSTANDING      RO      0      Requests issued and not yet answered,
+                                            in [6:0]
+0x050    STAGING_OVERFLOW    RO      0      Reserved. Reads 0 and ignores writes
+                                            in revision A.
+=======  ==================  ======  =====  =====================================
+
+Unused bits of every register read 0. The fields behave as follows.
+
+* Writing 1 to CTRL.INVALIDATE starts a sweep that marks every line of every
+  bank invalid. The bit reads 1 until the sweep has ended and then clears
+  itself. Writing 0 has no effect.
+* STATUS.INIT_BUSY is 1 while a tag sweep runs after a reset or an
+  invalidation. STATUS.L2_PENDING is 1 while L2_OUTSTANDING is not 0.
+  STATUS.STAGING_FULL is 1 while the fill staging is full.
+* L2_REQUEST_COUNT and L2_FILL_COUNT are cleared by a core reset. Fills dropped
+  after a reset are not counted in L2_FILL_COUNT.
+* L2_OUTSTANDING is cleared only by a reset of both domains together.
+* In revision B, STAGING_OVERFLOW bit 0 is set when ``l2_fill_valid`` is high
+  while the staging is full, and writing 1 to it clears it.
+
+A register write takes effect for every request taken after the write response
+has been taken.
+
+7.4 Programming
+---------------
+
+Software writes the heap registers only while no request is outstanding (every
+descriptor taken and L2_OUTSTANDING at 0), then writes 1 to CTRL.INVALIDATE and
+waits until it reads 0. Lines cached from the old heaps are then gone.
+
+8 Texel bus
+===========
+
+The texel bus passes through two register stages. ``texel_out_valid`` in cycle
+n+2 equals ``texel_in_valid`` in cycle n. When ``texel_out_valid`` is high,
+``texel_out_data`` equals ``texel_in_data`` of that beat. While
+``texel_out_valid`` is low, ``texel_out_data`` keeps the data of the last beat.
+The pipeline has no reset and the two-cycle latency holds through every reset.
+After power-up ``texel_out_valid`` is defined two edges after
+``texel_in_valid`` has been driven.
+
+9 Resets
+========
+
+9.1 Reset domains
+-----------------
+
+Both reset inputs are sampled by ``clk``. The top registers the AND of
+``rst_n`` and ``cfg_rst_n`` once and the slices register it once more, so the
+top's core logic is in reset from the cycle after the first sampling edge and
+the slices from one cycle later. The configuration registers sample
+``cfg_rst_n`` at ``cfg_clk`` edges. A configuration reset must therefore hold
+``cfg_rst_n`` low across at least one ``cfg_clk`` rising edge. The outcome of
+each kind of reset is given below.
+
+===================  ============================================================
+Reset                Outcome
+===================  ============================================================
+Core alone           Every core register except the texel pipeline and
+(``rst_n``)          L2_OUTSTANDING is cleared and every request in flight is
+                     dropped. Configuration registers keep their values and the
+                     AXI4-Lite port keeps working. The tags are swept after the
+                     reset. Fills owed by L2 are dropped as they arrive, and no
+                     miss is issued until L2_OUTSTANDING is 0.
+Configuration alone  The configuration registers return to their reset values
+(``cfg_rst_n``)      and the AXI4-Lite ready and valid outputs are low. The core
+                     is flushed as by a core reset, including the tag sweep and
+                     the dropping of owed fills.
+Both together        As both of the above, and L2_OUTSTANDING is cleared. Both
+(same ``clk`` edge)  inputs must be low at one ``clk`` edge.
+===================  ============================================================
+
+9.2 Reset timing
+----------------
+
+Let ``rst_n`` or ``cfg_rst_n`` be sampled low at edge t. The reset timing that a
+testbench may rely on is shown below.
+
+=====================  ==========================================================
+Signal                 Behaviour
+=====================  ==========================================================
+``l2_fill_ready``      Low from cycle t+1 while the reset lasts
+``lane_req_ready``     Low from cycle t+2 while the reset lasts, and through the
+                       tag sweep that follows
+``l2_req_valid``       Low from cycle t+3 at the latest, while the reset lasts.
+                       A request taken before it falls is issued, counted in
+                       L2_OUTSTANDING and owed a fill.
+``lane_desc_valid``    Low from cycle t+3 at the latest, and then until the
+                       lane's next descriptor. A descriptor taken before it
+                       falls is the correct next one of its lane.
+Earlier requests       Each request taken up to edge t+1 is either answered in
+                       order before its lane's ``lane_desc_valid`` falls, or
+                       dropped. No descriptor of a dropped request appears
+                       later.
+=====================  ==========================================================
+
+After the last edge u at which the reset is sampled low, the banks sweep all
+256 sets, one per cycle. ``lane_req_ready`` stays low for at least 256 cycles
+after edge u and rises within 264 cycles. A request offered in the first cycle
+in which ``lane_req_ready`` is high is taken and answered normally.
+``l2_fill_ready`` rises as soon as the top's core logic leaves reset, even while
+stale fills are still owed.
+
+A reset of the configuration domain holds ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low from the first
+``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low. An access may be
+offered at the first ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled high and
+is taken and answered normally. A transfer in progress when the reset arrives is
+abandoned.
+
+10 Cycle behaviour
+==================
+
+The behaviour below holds in functional operation, outside resets and tag
+sweeps.
+
+* Hit latency. A request taken at edge 0 by an idle lane, for a resident line
+  in a bank that has no other work, with ``lane_desc_ready`` high, is answered
+  by a descriptor taken at edge 8. ``lane_desc_valid`` is high in cycle 8.
+* Streaming. A lane that sends a request in every cycle to resident lines of
+  one bank, with ``lane_desc_ready`` high and the other lanes idle, has every
+  request taken in the cycle it is offered and one descriptor per cycle
+  returned.
+* Merged throughput. When every lane sends a request in every cycle to one of
+  four resident lines, one line per bank, with lanes assigned to lines at random
+  each cycle and ``lane_desc_ready`` high, 16 handles are taken and 16
+  descriptors returned per cycle in steady state. The same holds for uneven
+  splits of the lanes between the four lines (13, 1, 1, 1 or 7, 3, 3, 3).
+* Distinct throughput. When each lane sends a request in every cycle for its
+  own resident line, four lines per bank, 4 descriptors are returned per cycle
+  in steady state, one line per bank per cycle.
+* Per-lane order always holds, whatever the hits, misses and resets.
+* ``lane_req_ready`` and ``l2_fill_ready`` depend only on registered state.
+
+Throughput is measured as descriptors taken over all lanes in a window of 1,000
+consecutive cycles, divided by 1,000.
+
+11 Colliding requests
+=====================
+
+Where requests meet on one address or resource, the outcome is as given below.
+Where the order is free, any order that keeps per-lane order is correct.
+
+=========================================  ====================================
+Case                                       Outcome
+=========================================  ====================================
+Several lanes ask for one line in one      One lookup serves them all, and at
+cycle                                      most one L2 request is issued. Every
+                                           lane gets the line's data.
+A lane asks for one line in consecutive    Each request is answered in order.
+cycles                                     The bank delivers at most one
+                                           descriptor per lane per cycle.
+A fill evicts a line that other requests   The waiting requests look the line
+still need (same set and way)              up again and miss, and a new L2
+                                           request follows. Every request gets
+                                           the line's data from memory. The
+                                           order of service between lanes is
+                                           free.
+A lookup meets a fill of its own line      The lookup takes the fill's data.
+                                           No second L2 request is issued.
+Two misses to one line, in one cycle or    One L2 request. The fill serves
+while the first is outstanding             both.
+An out-of-bounds handle between in-bounds  The null descriptor in its place in
+handles of one lane                        the lane's order. No credit, no
+                                           bank access and no L2 request.
+Up to four banks broadcast to one lane in  All are written into the lane's
+one cycle                                  return slots. None is lost.
+A fill is offered while the staging is     ``l2_fill_ready`` is low and the
+full                                       fill waits in L2.
+Staged fills for several banks             The order in which staged fills
+                                           reach their banks is free.
+AXI write and read in the same cycle       They proceed independently. A read
+                                           of the register being written
+                                           returns the old or the new value.
+                                           A read taken after the write
+                                           response returns the new value.
+Heap register write while requests are     Software must not do this. Each
+outstanding                                later descriptor may come from the
+                                           old or the new heap, lines cached
+                                           before stay cached, and no request
+                                           is lost or reordered.
+INVALIDATE while requests are outstanding  Lookups and fill writes wait for
+                                           the sweep. No request is lost or
+                                           reordered. Lines may be fetched
+                                           again.
+Core reset in mid-traffic                  Section 9. Owed fills are dropped
+                                           and no miss is issued before they
+                                           have all arrived.
+Configuration reset in mid-traffic         Section 9. The core is flushed,
+                                           the registers are reset and owed
+                                           fills are dropped.
+Both resets in mid-traffic                 Section 9. L2 must discard the
+                                           fills it owes.
+Back-to-back core resets with fills held   No miss is issued until every fill
+back                                       owed from before the first reset has
+                                           been taken and dropped, however
+                                           close the resets are.
+One-cycle ``rst_n`` on either              The core is flushed as by any core
+``cfg_clk`` phase                          reset. The outcome does not depend
+                                           on the phase.
+=========================================  ====================================
+
+12 Scan
+=======
+
+Scan is full and multiplexed, with 8 chains per slice and 6 at the top. In the
+``shift`` mode ``clk`` runs at 10 ns with ``scan_en`` high. Chain lengths and
+order come from the netlist.
