@@ -524,22 +524,22 @@ the slices from one cycle later. The configuration registers sample
 ``cfg_rst_n`` low across at least one ``cfg_clk`` rising edge. The outcome of
 each kind of reset is given below.
 
-===================  ============================================================
-Reset                Outcome
-===================  ============================================================
-Core alone           Every core register except the texel pipeline and
-(``rst_n``)          L2_OUTSTANDING is cleared and every request in flight is
-                     dropped. Configuration registers keep their values and the
-                     AXI4-Lite port keeps working. The tags are swept after the
-                     reset. Fills owed by L2 are dropped as they arrive, and no
-                     miss is issued until L2_OUTSTANDING is 0.
-Configuration alone  The configuration registers return to their reset values
-(``cfg_rst_n``)      and the AXI4-Lite ready and valid outputs are low. The core
-                     is flushed as by a core reset, including the tag sweep and
-                     the dropping of owed fills.
-Both together        As both of the above, and L2_OUTSTANDING is cleared. Both
-(same ``clk`` edge)  inputs must be low at one ``clk`` edge.
-===================  ============================================================
+====================  ============================================================
+Reset                 Outcome
+====================  ============================================================
+Core alone            Every core register except the texel pipeline and
+                      L2_OUTSTANDING is cleared, and every request in flight is
+                      dropped. Configuration registers keep their values and the
+                      AXI4-Lite port keeps working. The tags are swept after the
+                      reset. Fills owed by L2 are dropped as they arrive, and no
+                      miss is issued until L2_OUTSTANDING is 0.
+Configuration alone   The configuration registers return to their reset values and
+                      the AXI4-Lite ready and valid outputs are low. The core is
+                      flushed as by a core reset, including the tag sweep and the
+                      dropping of owed fills.
+Both together         Both of the above, and L2_OUTSTANDING is cleared. Both
+                      inputs must be low at one clk edge.
+====================  ============================================================
 
 9.2 Reset timing
 ----------------
@@ -612,64 +612,52 @@ consecutive cycles, divided by 1,000.
 Where requests meet on one address or resource, the outcome is as given below.
 Where the order is free, any order that keeps per-lane order is correct.
 
-=========================================  ====================================
-Case                                       Outcome
-=========================================  ====================================
-Several lanes ask for one line in one      One lookup serves them all, and at
-cycle                                      most one L2 request is issued. Every
-                                           lane gets the line's data.
-A lane asks for one line in consecutive    Each request is answered in order.
-cycles                                     The bank delivers at most one
-                                           descriptor per lane per cycle.
-A fill evicts a line that other requests   The waiting requests look the line
-still need (same set and way)              up again and miss, and a new L2
-                                           request follows. Every request gets
-                                           the line's data from memory. The
-                                           order of service between lanes is
-                                           free.
-A lookup meets a fill of its own line      The lookup takes the fill's data.
-                                           No second L2 request is issued.
-Two misses to one line, in one cycle or    One L2 request. The fill serves
-while the first is outstanding             both.
-An out-of-bounds handle between in-bounds  The null descriptor in its place in
-handles of one lane                        the lane's order. No credit, no
-                                           bank access and no L2 request.
-Up to four banks broadcast to one lane in  All are written into the lane's
-one cycle                                  return slots. None is lost.
-A fill is offered while the staging is     ``l2_fill_ready`` is low and the
-full                                       fill waits in L2.
-Staged fills for several banks             The order in which staged fills
-                                           reach their banks is free.
-AXI write and read in the same cycle       They proceed independently. A read
-                                           of the register being written
-                                           returns the old or the new value.
-                                           A read taken after the write
-                                           response returns the new value.
-Heap register write while requests are     Software must not do this. Each
-outstanding                                later descriptor may come from the
-                                           old or the new heap, lines cached
-                                           before stay cached, and no request
-                                           is lost or reordered.
-INVALIDATE while requests are outstanding  Lookups and fill writes wait for
-                                           the sweep. No request is lost or
-                                           reordered. Lines may be fetched
-                                           again.
-Core reset in mid-traffic                  Section 9. Owed fills are dropped
-                                           and no miss is issued before they
-                                           have all arrived.
-Configuration reset in mid-traffic         Section 9. The core is flushed,
-                                           the registers are reset and owed
-                                           fills are dropped.
-Both resets in mid-traffic                 Section 9. L2 must discard the
-                                           fills it owes.
-Back-to-back core resets with fills held   No miss is issued until every fill
-back                                       owed from before the first reset has
-                                           been taken and dropped, however
-                                           close the resets are.
-One-cycle ``rst_n`` on either              The core is flushed as by any core
-``cfg_clk`` phase                          reset. The outcome does not depend
-                                           on the phase.
-=========================================  ====================================
+===============================================  ====================================================
+Case                                             Outcome
+===============================================  ====================================================
+Several lanes ask for one line in one cycle      One lookup serves them all, and at most one L2
+                                                 request is issued. Every lane gets the line's data.
+A lane asks for one line in consecutive cycles   Each request is answered in order. The bank delivers
+                                                 at most one descriptor per lane per cycle.
+A fill evicts a line that queued requests need   The queued requests look the line up again and
+                                                 miss, and a new L2 request follows. Every request
+                                                 gets the line's data from memory. The order of
+                                                 service between lanes is free.
+A lookup meets a fill of its own line            The lookup takes the fill's data, and no second L2
+                                                 request is issued.
+Two misses to one line                           Whether in one cycle or while the first is
+                                                 outstanding, one L2 request is issued and its fill
+                                                 serves both.
+Out-of-bounds handle between in-bounds ones      The null descriptor is returned in its place in the
+                                                 lane's order. It takes no credit, no bank access and
+                                                 no L2 request.
+Several banks broadcast to one lane              Up to four broadcasts in one cycle are written into
+                                                 the lane's return slots. None is lost.
+Fill offered while the staging is full           l2_fill_ready is low and the fill waits in L2.
+Staged fills for several banks                   The order in which staged fills reach their banks is
+                                                 free.
+AXI write and read in one cycle                  They proceed independently. A read of the register
+                                                 being written returns the old or the new value. A
+                                                 read taken after the write response returns the new
+                                                 value.
+Heap register write with requests outstanding    Software must not do this. Each later descriptor may
+                                                 come from the old or the new heap, lines cached
+                                                 before stay cached, and no request is lost or
+                                                 reordered.
+INVALIDATE with requests outstanding             Lookups and fill writes wait for the sweep. No
+                                                 request is lost or reordered, and lines may be
+                                                 fetched again.
+Core reset in mid-traffic                        As in section 9. Owed fills are dropped and no miss
+                                                 is issued before they have all arrived.
+Configuration reset in mid-traffic               As in section 9. The core is flushed, the registers
+                                                 are reset and owed fills are dropped.
+Both resets in mid-traffic                       As in section 9. L2 must discard the fills it owes.
+Back-to-back core resets, fills held back        No miss is issued until every fill owed from before
+                                                 the first reset has been taken and dropped, however
+                                                 close the resets are.
+One-cycle rst_n on either cfg_clk phase          The core is flushed as by any core reset, whichever
+                                                 phase the pulse falls on.
+===============================================  ====================================================
 
 12 Scan
 =======

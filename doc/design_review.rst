@@ -1,0 +1,103 @@
+==============================
+ROOIBOS-DFU design review
+==============================
+
+1 Review
+========
+
+The plan of ROOIBOS-DFU was reviewed before any design work by reviewers who
+had only the requirements and the plan. They worked concrete cases through it
+(the design's own hazards, area and pin counts against the floorplan, timing
+budgets, clocks and power) and reported only faults shown by a failing case.
+The plan was then fixed. Each finding is listed below with its severity, the
+fix now in the specification, and the testbench run or flow report that covers
+it. Testbench runs are named by their plusargs.
+
+=====  ======================================  ========  ====================================  ========================================
+Item   Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ========================================
+R1     With a full window, two landing         Serious   At most one request of each lane      ``+test=directed``, directed case
+       requests of one lane enter it in one              enters a window per cycle.            r1_window_full, and the end-of-run check
+       cycle. The credit vector returns one                                                    that each idle lane can send C
+       bit per lane, so the lane loses a                                                       back-to-back requests to every bank.
+       credit and hangs under the                                                              Credits in both protocol models (``make
+       distinct-line workload.                                                                 model``).
+
+R2     Gating texel stage 2 by                 Serious   Stage 2 is gated by the stage-1       ``+test=texel_axi`` (single beats, gaps
+       ``texel_in_valid`` loses or repeats               valid, the valid flops are not        and bursts, across a core reset).
+       single beats. A valid flop behind a               gated, the texel pipeline is not      ``+test=resets`` (core reset with
+       closed gate sticks or stays unknown               reset, and each gate enable includes  ``lane_desc_ready`` held low). The
+       after reset. A delivery register                  its domain's reset.                   four-state reset simulation in Icarus.
+       behind a gate without reset offers a
+       stale descriptor after reset.
+
+R3     An out-of-bounds request took a bank    Serious   The request takes no credit, and its  ``+test=directed``, directed case
+       credit that never came back and a slot            slot is marked filled and belongs to  r3_oob_between (an out-of-bounds handle
+       tied to a bank. The bank's next                   no bank.                              between two in-bounds handles to one
+       broadcast filled the slot and the lane                                                  bank on one lane). ``+test=random`` with
+       hung.                                                                                   out-of-bounds handles mixed in.
+
+R4     A configuration reset alone reset the   Serious   A configuration reset alone flushes   ``+test=resets`` (configuration reset
+       stale-fill state, so a fill in flight             the core as a core reset does. The    with misses outstanding, then the heap
+       was dropped and its requests hung. It             heap registers are written only       reprogrammed and the same handles sent
+       also zeroed the heap bases, so a later            while idle and followed by an         again).
+       miss fetched a wrong line that stayed             invalidation. The stale-fill state
+       cached.                                           is cleared only by both resets
+                                                         together.
+
+R5     A one-bit reset epoch returns to its    Serious   An outstanding-request counter is     ``+test=resets`` (back-to-back core
+       old value after two close core resets,            cleared only by both resets           resets with L2 holding fills back, and a
+       and a one-cycle ``rst_n`` between                 together. After a core reset, fills   one-cycle ``rst_n`` on each ``cfg_clk``
+       configuration edges never toggled it.             are dropped and no miss is issued     phase).
+       A stale fill was taken for a new                  until it reaches zero.
+       request.
+
+R6     The plan gave 5,100 um2 for 26,000      Serious   The specification carries the         ``make synth-slice`` cell count and area
+       cells, which left 0.09 um2 for each               bottom-up figures (about 33,000       against the specification. Utilization
+       cell that is not a flip-flop. The                 cells and 6,500 um2 per slice, a      in the floorplan check (``make
+       four-way write selection of the return            core near 190 x 127 um, a die near    floorplan-check``).
+       buffer alone needs about 10,000 cells.            392 x 300 um), and the floorplan is
+                                                         sized from the first synthesis.
+
+R7     A fill staging macro stands 28 um tall  Serious   A north band of about 34 um.          Macro legality of the top floorplan in
+       with its pins on a vertical edge, so a                                                  ``signoff --early`` and in the placed
+       20 um north band cannot hold it.                                                        floorplan check.
+
+R8     The 513 texel output pins cannot fit    Serious   The texel pins are spread on M7 over  Pin sides of the top in the floorplan
+       in 12 um of the south edge on any one             about 70 um of the north and south    check, and the top's global-route
+       layer beside the south slices' own                edges, centred on the spine.          overflow report.
+       pins.
+
+R9     Two credits sustain one request per     Serious   A register added in the loop raises   ``+test=workload``
+       cycle only with a 2-cycle credit loop.            the credits and landing queues in     (``merged_handles_per_cycle`` at least
+       A landing register makes the loop 3               the same change. The landing          16.0). ``+test=latency`` (one lane
+       cycles and the merged workload falls              register came with C = 3.             streaming to one bank, taken in every
+       to about 15.2 handles per cycle.                                                        cycle).
+
+R10    A delivered lookup that missed          Serious   The cancel applies to whatever the    The bank-pipeline model (``make
+       cancelled only the next pick, so a                bank broadcasts in the next cycle, a  model``). ``+test=directed``, directed
+       fill write in the next cycle delivered            pick or a fill, and the lane's queue  case r10_fill_after_miss.
+       another line to that lane and two                 is restored.
+       descriptors were swapped. Found twice.
+
+R11    With four admissions per cycle,         Serious   An entry holds a line and a lane      ``+test=workload`` with the 13/1/1/1 and
+       sixteen handles in four lines split               mask, every landing head of an        7/3/3/3 splits.
+       13, 1, 1, 1 took four picks in bank 0             admitted line joins its entry in the
+       instead of one.                                   same cycle, and per-lane entry
+                                                         queues keep each lane's order.
+
+R12    An enable raised in the cycle that      Minor     ``cfg_clken`` is high in the core     The testbench assertion, in every run,
+       starts at an AXI clock edge puts                  cycle that ends at each AXI clock     that each ``cfg_clk`` rising edge is an
+       ``cfg_clk`` one core cycle late, which            rising edge.                          AXI clock rising edge.
+       timing analysis cannot see.                                                             ``+test=texel_axi`` with back-to-back
+                                                                                               AXI accesses.
+=====  ======================================  ========  ====================================  ========================================
+
+2 Changes after the review
+==========================
+
+The request landing register of the specification, section 2, was added after
+the review because the admission step did not fit one cycle. It spends one of
+the two spare cycles of the hit latency (8 of 9) and lengthens the credit loop
+to 3 cycles. As the fix of R9 requires, the credits and landing queues were
+raised to 3 in the same change. This change has not had a review of its own.

@@ -1,0 +1,510 @@
+==========================
+ROOIBOS-DFU specification
+==========================
+
+1 Design
+========
+
+ROOIBOS-DFU is the texture descriptor fetch unit of one texture processor. The
+GPU carries 96 of them. Sixteen texture-addresser lanes each present a 32-bit
+bindless handle with an image/sampler bit, and each gets back a 160-bit
+unpacked descriptor, built from the 128-bit image or 64-bit sampler format held
+in memory. The unit is built in ASAP7 at 1.064 GHz and signed off at two
+levels.
+
+The unit is four identical hard partitions (``dfu_slice``) placed 2x2 around a
+top-level spine (``dfu_top``). Each slice holds one cache bank and four lanes.
+The top holds the L2 miss and fill path, the fill staging memories, the
+AXI4-Lite configuration port and the two-stage texel bus pipeline, and it wires
+each slice's requests, broadcasts and credits to the other three. Bank b,
+slice b and lanes 4b to 4b+3 belong together. Ports, formats and registers are
+specified in the interface specification.
+
+The four slices are listed below.
+
+=====  ==============  ============  ===========  ========  =========
+Index  Instance        Position      Orientation  Lanes     Lane edge
+=====  ==============  ============  ===========  ========  =========
+0      ``u_slice_nw``  north-west    R0           0 to 3    west
+1      ``u_slice_sw``  south-west    MX           4 to 7    west
+2      ``u_slice_ne``  north-east    MY           8 to 11   east
+3      ``u_slice_se``  south-east    R180         12 to 15  east
+=====  ==============  ============  ===========  ========  =========
+
+The fixed names used by the constraints, scripts and sign-off are listed below.
+
+=============================  ================================================
+Item                           Name
+=============================  ================================================
+Top module and level           ``dfu_top``
+Partition module and level     ``dfu_slice``
+Core clock                     ``clk``, 940 ps
+Configuration clock            ``cfg_clk``, 1,880 ps, generated inside
+                               ``dfu_top``
+Modes                          ``func`` and ``shift``
+Resets                         ``rst_n`` (core), ``cfg_rst_n`` (configuration)
+Parameters                     ``WINDOW_DEPTH`` (W), ``RETURN_SLOTS`` (R),
+                               ``CREDITS`` (C)
+Revision B configurations      ``dfu_slice_revb``, ``dfu_top_revb``
+=============================  ================================================
+
+2 Request pipeline
+==================
+
+A request passes through the units in the order shown below. Edges are counted
+from the edge that completes the lane handshake, for a hit without contention.
+
+=====  ====================  ======================================  ============
+Edge   Unit                  Action                                  Slice
+=====  ====================  ======================================  ============
+0      Lane intake           Handshake, handle registered            Lane's
+1      Lane intake           Bank, set and tag decoded, bound        Lane's
+                             checked, return slot and credit taken,
+                             request bus registered
+2      Landing queue         Request crosses the top and is written  Bank's
+                             into its lane's landing queue
+3      Window                Landing heads admitted                  Bank's
+4      Window                Pick and merge registered, SRAMs        Bank's
+                             latch the picked set
+5      Bank pipeline         Tag compare, way select, broadcast      Bank's
+                             registered
+6      Return buffer         Broadcast crosses the top and is        Lane's
+                             written into the lane's slot
+7      Unpack                Head slot unpacked, descriptor          Lane's
+                             registered
+8      Port                  Descriptor handshake                    Lane's
+=====  ====================  ======================================  ============
+
+The hit latency is 8 cycles against the 9 that the addresser's pipeline
+assumes. The first plan had no landing register and a latency of 7. Its
+admission step had to take a request from a register in a neighbour slice,
+carry it across the top (up to about 350 um between diagonal slices), compare
+it with the other 15 landing heads, group the heads into lines and write the
+window in one 940 ps cycle. The crossing alone takes about a third of the cycle
+at the slow corner (estimate), so one spare cycle is spent on the landing
+register and admission reads only registers. The second spare cycle is kept.
+
+3 Request network and credits
+=============================
+
+Each lane drives a 34-bit request bus (valid, bank, set, tag and type) from a
+register in its own slice, and the top wires it to all four slices. Valid is a
+one-cycle pulse per request. Every bank sees every lane's bus and takes the
+requests whose bank field equals its index. Inside a slice the lanes are
+numbered relative to the slice (r = 4g + k, where group g is 0 for the own
+lanes, 1 vertical, 2 horizontal and 3 diagonal, and global lane = r XOR 4s),
+so the request inputs reach the bank without a multiplexer. The credit vector
+and the broadcast mask are converted to global order at the slice edge.
+
+Flow control is by credit. A lane holds C credits for each bank, and each bank
+keeps a C-entry landing queue for each lane. The bank returns a credit, on a
+registered 16-bit vector with one bit per lane, when it admits a request of that
+lane from the landing queue into its window. At most one request of each lane
+enters a window in one cycle, so one bit per lane is enough and no credit is
+lost.
+
+The credit loop sets C, as shown below for a request registered at edge t.
+
+=====  ================================================================
+Edge   Step
+=====  ================================================================
+t      Request bus registered, credit spent
+t+1    Request written into the landing queue
+t+2    Request admitted, credit registered on the credit vector
+t+3    Credit used for a request registered at this edge
+=====  ================================================================
+
+A credit spent at edge t can be spent again at edge t+3, so three credits let a
+lane send to one bank in every cycle. C is therefore 3, and each landing queue
+holds 3 entries. With 2 credits a lane that draws one bank three times running
+stalls, and the merged workload falls to about 15.2 handles per cycle
+(estimate). Any further register in this loop raises C in the same change.
+
+A lane's ``lane_req_ready`` depends only on registered state: a free return
+slot, room in its 2-entry intake queue, tags ready and no reset. The intake
+queue absorbs a credit stall without a combinational path from the credit
+vector to the port.
+
+4 Window, pick and merge
+========================
+
+4.1 Entries and admission
+-------------------------
+
+Each bank has a request window of W entries, 24 as planned. An entry holds one
+line (type, set and tag), a 16-bit lane mask and a state: queued, in flight,
+waiting for a fill, or parked. Two relations between entries, older-than and
+same-line, are kept as bit matrices and written at admission, so the pick loop
+contains no tag compare.
+
+Each cycle up to four lines are admitted from the landing heads. The oldest
+landing head opens an entry and every other landing head for the same line
+joins it in the same cycle. Sixteen requests for one line therefore enter one
+entry in one cycle, however the lanes are split between the banks. The order
+among heads that landed in the same cycle is free.
+
+Each bank also keeps, for each lane, a 4-deep queue of the indices of the
+entries that hold that lane's requests, in arrival order. Its head is the
+lane's oldest request in the bank. A lane whose queue is full is not admitted,
+and its landing queue and credits hold it back.
+
+4.2 Pick and merge
+------------------
+
+Each cycle the pick selects the oldest eligible entry and merges every eligible
+entry for the same line. An entry is eligible if it is queued, or if it is
+parked and at least one of its lanes is at the head of that lane's queue. The
+lanes of the merged entries that are at their queue heads are delivered. The
+broadcast mask carries one bit for each of them, their queues advance, and
+their bits leave the entries' masks. An entry with an empty mask is freed. The
+other lanes of a merged entry are looked up but not delivered. A hit parks the
+entry for them and a miss makes it wait for its fill.
+
+A bank therefore delivers each lane's requests in the order in which they
+entered its window, and never two for one lane in one cycle. A lane may still
+have several misses outstanding in one bank.
+
+The loop from the window state through the pick and merge to the next state
+closes in one cycle at the slow corner with a fan-out to W entries. It is the
+first path timed after synthesis. The pick enable enters the loop at one named
+signal (``pick_enable``), where the first ECO adds its stall term.
+
+5 Lookup, misses and fills
+==========================
+
+All six SRAMs of a bank share one address, so a bank cycle is a lookup, a fill
+write or a step of a tag sweep. A lookup reads the set in both image ways and
+the sampler way, compares the tags and selects the data. The image store is
+two-way set associative and the sampler store direct mapped. A hit broadcasts
+the line and updates the set's replacement bit, which is held in flip-flops
+(256 per bank) and points at the least recently used image way.
+
+A miss sends one request to the top unless an entry for the same line is
+already waiting, and its entries wait. Because a lane's queue advances at the
+pick, before the tag compare, a delivered lookup that misses is cancelled. The
+lane's queue is restored, the entry waits for its fill, and the bank clears
+that lane's bit in whatever it broadcasts in the next cycle, the result of a
+pick or of a fill write. The cancelled request is delivered later, in order.
+This is the only speculation in the pipeline.
+
+A fill arrives from the top with its window entry and data and is held in a
+one-entry fill register. In revision A the fill is written in the first bank
+cycle without an eligible pick. It replaces the least recently used image way,
+or the sampler line of its set. The fill write also broadcasts the data to the
+lanes of the waiting entries of its line that are at their queue heads, with
+the same cancellation, and those entries become parked for their other lanes.
+A lookup that compares its tags in the cycle of a fill write to its own line,
+or that read the SRAMs before that write, takes the fill's data. A fill for a
+line with no waiting entry is written and not broadcast.
+
+Note that in revision A a bank that has an eligible pick in every cycle never
+writes its fill. The fill then holds the fill register, and later fills for
+that bank wait in the staging. The first ECO lets a fill that has waited 16
+cycles take the bank's next cycle ahead of the pick.
+
+After a reset, and after a write of 1 to CTRL.INVALIDATE, each bank sweeps its
+256 sets, one per cycle, writing invalid tags. Lookups and fill writes wait for
+the sweep, and ``lane_req_ready`` is low while it runs.
+
+A bank broadcast is 144 bits: 128 data bits (a sampler uses the low 64) and a
+16-bit lane mask. A zero mask means no broadcast. Each bank drives it from a
+register, and the top wires it to all four slices.
+
+6 Return path
+=============
+
+Each lane has a return buffer of R slots, 10 as planned. A slot is taken when a
+request is accepted and freed when its descriptor is accepted. Each slot
+records the bank of its request, or that the request is out of bounds and the
+slot already filled. When the broadcast of bank b carries the lane's bit, the
+lane writes the data into its oldest slot for bank b that has no data. Up to
+four slots of one lane can be written in one cycle. The head slot, once it has
+data, is unpacked into the 160-bit format, and an out-of-bounds slot gives the
+null descriptor. The descriptor leaves from a clock-gated register, held until
+``lane_desc_ready``.
+
+An out-of-bounds request takes a slot but no credit, and never reaches a bank.
+Its slot belongs to no bank, so no broadcast can fill it.
+
+7 Top
+=====
+
+The top grants the four banks' miss requests round robin onto ``l2_req_*`` and
+forms the 40-bit line address from the heap base registers. An image
+descriptor is one 16-byte line and a sampler descriptor is half a line.
+``l2_req_id`` carries the bank, the window entry and the half, and the fill
+returns it.
+
+The top counts the L2 requests outstanding. Only the two resets asserted
+together clear this counter. After a core reset, fills are taken and dropped
+until the count reaches zero, and no new miss is issued before then, so a
+stale fill can never be taken for a new request however close two resets are.
+
+Fills are staged in 64 entries held in two ``fakeregfile_64x64`` macros side by
+side, with the write port toward L2 and the read port toward the slices. The
+8-bit fill identifiers are kept in flip-flops. An entry is freed when its slice
+takes the fill. The top moves a sampler's half to bits [63:0] before the slice
+sees it. ``l2_fill_ready`` is low whenever the staging cannot take a fill, and
+depends only on registered state.
+
+The AXI4-Lite slave holds the heap bases and counts, the control register and
+the status counters. One reserved word is kept for the staging-overflow bit of
+the second ECO, and reads 0 in revision A. The configuration values reach the
+slices as ordinary synchronous paths from ``cfg_clk`` registers, and
+CTRL.INVALIDATE reaches the banks as a one-cycle pulse in the core domain.
+
+The texel bus is registered twice, stage 1 in the north band and stage 2 in the
+east-west channel. The data registers of stage 1 are clock-gated by
+``texel_in_valid`` and those of stage 2 by the stage-1 valid. The two valid
+registers are not gated and, like the data, not reset, so every beat passes
+through a core reset with its two-cycle latency.
+
+8 Resets
+========
+
+Both resets are active low and synchronous, and every register has a
+synchronous reset or none. The top registers ``rst_n & cfg_rst_n`` once and
+drives its core logic and the slices from that register. Each slice registers
+it once more. Every ready output is low from the first cycle in which the logic
+behind it is in reset, and every clock-gate enable includes its domain's reset
+so the reset reaches registers behind a closed gate.
+
+The behaviour of each domain's reset is summarised below.
+
+=====================  ==========================================================
+Reset                  Behaviour
+=====================  ==========================================================
+Core alone             Every core register is cleared except the texel pipeline
+                       and the outstanding counter. Every request in flight is
+                       dropped. The tags are swept before ``lane_req_ready``
+                       rises. Stale fills are dropped. The configuration
+                       registers keep their values.
+Configuration alone    The configuration registers return to their reset values
+                       and the AXI4-Lite ready outputs are held low. Because the
+                       heap registers define every cached line and every miss
+                       address, the core is flushed as by a core reset.
+Both together          Both of the above, and the outstanding counter is
+                       cleared.
+=====================  ==========================================================
+
+Software writes the heap registers only while no request is outstanding, then
+sets CTRL.INVALIDATE, which flushes the tags. The exact reset timing at the
+ports is given in the interface specification.
+
+9 Clocking
+==========
+
+``clk`` has a 940 ps period at the slow corner (SS, 0.63 V, 100 C), and hold is
+also met at the fast corner. ``cfg_clk`` is ``clk`` through a clock gate
+enabled by ``cfg_clken``. The SoC clock controller raises ``cfg_clken`` in every
+second core cycle, in the cycle that ends at a rising edge of its AXI clock, so
+``cfg_clk`` has a 1,880 ps period and each of its rising edges is an AXI clock
+edge. The constraints define ``cfg_clk`` as a clock generated on the gate
+output and divided by 2. The two clocks are synchronous and there is no
+asynchronous clock. In the ``shift`` mode ``clk`` runs at 10 ns.
+
+Clock uncertainty is 30 ps for setup and 8 ps for hold. Timing uses 5 % on-chip
+variation, and a 10 % derate on the SRAM macros, which have a typical view only.
+The port budgets are listed below as delays against the mean clock arrival at
+the registers, each with a minimum of 0 ps for hold.
+
+=========================  ===========  ==========================================
+Interface                  Clock        Budget
+=========================  ===========  ==========================================
+Lane requests              ``clk``      380 ps in and out
+Lane descriptors           ``clk``      420 ps in and out
+Texel bus in               ``clk``      330 ps
+Texel bus out              ``clk``      380 ps
+L2 requests and fills      ``clk``      500 ps in and out
+AXI4-Lite                  ``cfg_clk``  940 ps of 1,880 ps
+Resets, phase, scan        ``clk``      470 ps in ``func``, 3 ns in ``shift``
+=========================  ===========  ==========================================
+
+Port drivers are ``BUFx4_ASAP7_75t_R`` and port loads 4 fF.
+
+The ``clk`` pin is on the north edge over the spine. Its trunk runs down the
+spine to the die centre, where the four slice clock pins meet, and it feeds the
+top's own sinks balanced against the slices' insertion delay. Clock gates
+(``ICGx1_ASAP7_75t_R`` behind the ``dfu_clock_gate`` wrapper, test enable
+``scan_en``) sit on each bank pipeline, on each lane's return buffer and
+delivery registers, on the texel stages and on the configuration clock.
+
+10 Floorplan
+============
+
+Each slice is a 3:2 rectangle at 46 % starting utilization, counting standard
+cells and macros over the core area. The six SRAMs form one cluster against the
+slice's north edge (north-west view) with their pin edges facing a datapath
+channel between them. The window and pick sit between the cluster and the spine
+edge, and the intake, return buffers and unpack sit along the lane edge. The
+slices are placed as north-west R0, north-east MY, south-west MX and south-east
+R180, so each inner edge faces its neighbour.
+
+The slice's pins are grouped as shown below (north-west view).
+
+==================================================  ==============================
+Group                                               Edge
+==================================================  ==============================
+Lanes, 4 lanes (788 pins)                           West
+Own requests, broadcast and credits                 Near the south-east corner
+From the horizontal neighbour                       East
+From the vertical neighbour                         South
+From the diagonal neighbour                         Near the south-east corner
+Misses, fills and configuration                     East, northern half
+``clk``                                             South-east corner
+==================================================  ==============================
+
+The slice has about 2,250 signal pins, on M4 on the east and west edges and on
+M5 on the north and south edges. Slices route on M1 to M5. The top routes on M1
+to M7, with its crossing traffic on M6 and M7 over the slices and through the
+channels.
+
+The top die is the four slices, a north-south spine and an east-west channel of
+at most 12 um each, and a north band. The band holds the L2 and AXI4-Lite
+logic, the two staging macros and texel stage 1. A staging macro stands 28 um
+tall with its M4 pins on a vertical edge, so the band needs about 34 um for the
+macro, its halo and a row of cells. The die size follows as shown below
+(estimates from the slice core of section 13).
+
+==========  ==========================================  ==========
+Dimension   Sum                                         Result
+==========  ==========================================  ==========
+Width       190 (slice) + 12 (spine) + 190 (slice)      392 um
+Height      127 + 12 (channel) + 127 + 34 (band)        300 um
+==========  ==========================================  ==========
+
+Lane pins sit on the west and east edges beside their slices, and the L2,
+AXI4-Lite and scan pins on the north edge. The texel bus has 513 pins in each
+direction. At the M7 pitch of 64 nm, 12 um of spine offers 187 tracks, so the
+texel pins are spread on M7 over about 70 um of the north and south edges,
+centred on the spine, at one pin every second track.
+
+11 Power
+========
+
+The static IR-drop limit of 3 % of the supply is shared between the levels,
+because their drops add. The slice's own grid may drop 1.0 % (6.3 mV at 0.63 V)
+and the top grid 2.0 % (12.6 mV). The top's mesh is on M8 and M9 and reaches
+the slices' M5 straps through via stacks. SLVT cells are at most 28 % of the
+cells of each level.
+
+The macro power, which is an estimate, is listed below.
+
+=====================  ==========  =========  =====  ===========
+Macro                  Each (mW)   Per slice  Top    Total (mW)
+=====================  ==========  =========  =====  ===========
+``fakeram_256x128``    3.0         2          0      24.0
+``fakeram_256x64``     1.8         1          0      7.2
+``fakeram7_256x32``    1.2         3          0      14.4
+``fakeregfile_64x64``  1.0         0          2      2.0
+Sum                                11.4       2.0    47.6
+=====================  ==========  =========  =====  ===========
+
+The standard-cell power comes from the activity of the testbench's workload
+run and is not yet measured.
+
+12 Scan
+=======
+
+Scan is full and multiplexed, with 8 chains in each slice and 6 at the top, 38
+at the top ports. Each flip-flop has a synchronous reset because the kit's scan
+flip-flops have no asynchronous one. Chains are stitched by location after
+synthesis and balanced to within one flip-flop on each level. With about 10,500
+flip-flops a slice chain holds about 1,310 flip-flops (estimate), which shift in
+13 us at 100 MHz.
+
+13 Sizes and margins
+====================
+
+13.1 Queues and buffers
+-----------------------
+
+The main sizes and their margins are listed below.
+
+===============================  =====  ==============================================  ==========
+Item                             Value  Derivation                                      Margin
+===============================  =====  ==============================================  ==========
+Credits per lane and bank (C)    3      Credit loop of 3 cycles (section 3)             None
+Landing queue per lane and bank  3      One entry per credit                            None
+Hit latency                      8      Section 2                                       1 cycle
+Return slots per lane (R)        10     A slot lives from the request handshake to the  1 slot
+                                        descriptor handshake. Since ready reads
+                                        registered state, a lane that takes a request
+                                        in every cycle needs the latency plus one
+                                        slot, 10 at the 9-cycle limit.
+Lane entry queue                 4      Bounds a lane's requests in one bank
+Window depth (W)                 24     Section 13.2                                    16 to 32
+Fill staging                     64     Against 96 outstanding misses (4 banks of 24    32 below
+                                        entries). The backpressure of l2_fill_ready     the peak
+                                        covers the rest.
+===============================  =====  ==============================================  ==========
+
+13.2 Window depth
+-----------------
+
+The window depth moves the slice's size most. Below 16 entries, a window could
+be filled by lines waiting for fills while some of the 16 lanes have no entry,
+and those lanes would stall behind misses they did not cause. Above 32, the
+entry index no longer fits the 5 bits that it has in ``l2_req_id``, and the
+pick loop's fan-out grows past what one cycle can close. The plan takes 24,
+which leaves 8 entries beyond one per lane for lines waiting on L2, and the
+accepted range is 16 to 32. W is set after the first synthesis to bring the
+slice nearest its planned size. If the slice is still off with W at a bound,
+the planned size is corrected here and the floorplan is sized from the measured
+area. The function is kept.
+
+13.3 Cells and area
+-------------------
+
+The requirements estimate 26,000 cells per slice and 14,000 at the top. A
+bottom-up count of the slice with W = 24 and C = 3, shown below, comes to
+about 33,600 cells and 6,540 um2. All figures in the table are estimates.
+
+===================================================  ========  ==========
+Part                                                 Cells     Area (um2)
+===================================================  ========  ==========
+Return-buffer data, 4 lanes x 10 slots x 128 bits    5,100     1,490
+Landing queues, 16 lanes x 3 entries x 31 bits       1,500     440
+Window entries and matrices                          1,800     520
+Descriptor, intake, lane-queue and other flip-flops  2,200     640
+Four-way write selection of the return buffer        10,000    1,500
+Head reads, admission compares, pick and unpack      13,000    1,950
+Sum                                                  33,600    6,540
+===================================================  ========  ==========
+
+Flip-flops are counted at 0.29 um2 (``DFFHQNx1``) and other cells at an
+average of 0.15 um2. The plan's count of 33,000 cells and 6,500 um2 had 2
+credits and 1,000 landing-queue flip-flops, and the third credit adds about
+500 flip-flops and their selection. Replacing each flip-flop with a scan
+flip-flop (0.36 um2) adds about 770 um2 more, which the floorplan takes from
+the measured area after the swap.
+
+With about 6,500 um2 of cells and 4,565 um2 of macros, 46 % utilization gives
+a core of about 24,100 um2, near 190 x 127 um at 3:2. Four such slices and a
+top of 14,000 cells make about 148,000 cells against the requirements' 118,000
+(estimate).
+
+14 Protocol models
+==================
+
+The window, fill and return-buffer protocol is model-checked in Murphi before
+its RTL is written (``make model``). One model covers the messages between
+lanes, banks, staging and L2. The other covers one bank's pipeline cycle by
+cycle, with its window, tags, fill register, cancellation and bypass. Both run
+at 2 lanes, 1 or 2 banks, 2 sets, 2 image ways and a 3-entry window, and check
+data, per-lane order, credits and freedom from deadlock. The cases of the
+design review are among them: a fill broadcast in the cycle after a delivered
+miss, a lookup racing a fill of its line, and out-of-bounds requests between
+in-bounds ones. Their results are not yet recorded here.
+
+15 Revisions
+============
+
+Revision A is the design above. Revision B adds two ECOs on the routed
+database of revision A, each with at most 200 cells added or moved per level.
+The first adds, in each slice, a 5-bit wait counter on the fill register and a
+stall term at ``pick_enable`` that lets a fill held 16 cycles take the bank's
+next cycle. The second adds at the top a sticky bit in STAGING_OVERFLOW, set
+when ``l2_fill_valid`` is high while the staging is full and cleared by writing
+1. The fill register, the counter site and the pick logic are placed together
+with room for about 40 cells.
