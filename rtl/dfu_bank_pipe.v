@@ -1,0 +1,276 @@
+// ============================================================================
+// dfu_bank_pipe.v : bank SRAMs, tag sweep, lookup and broadcast
+// ============================================================================
+
+module dfu_bank_pipe (
+  input  wire           clk,
+  input  wire           rst_n,
+  input  wire           scan_en,
+  input  wire           invalidate,
+  output wire           sweeping,
+  output wire           tags_ready,
+
+  // bank cycle
+  input  wire           lookup,
+  input  wire           lookup_sampler,
+  input  wire [7:0]     lookup_set,
+  input  wire [21:0]    lookup_tag,
+  input  wire           fill_write,
+  input  wire           fill_sampler,
+  input  wire [7:0]     fill_set,
+  input  wire [21:0]    fill_tag,
+  input  wire [127:0]   fill_data,
+  input  wire [15:0]    access_lanes,
+
+  // lookup result
+  output wire           result_lookup,
+  output wire           result_hit,
+  output wire [15:0]    restore,
+  output wire [143:0]   bcast
+);
+
+  // ==========================================================================
+  // Tag sweep
+  // ==========================================================================
+
+  reg        ready_q;
+  reg  [7:0] sweep_set_q;
+  wire       sweep_last = &sweep_set_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else if (invalidate) begin
+      ready_q <= 1'b0;
+    end else if (!ready_q && sweep_last) begin
+      ready_q <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_set_q <= 8'd0;
+    end else if (invalidate) begin
+      sweep_set_q <= 8'd0;
+    end else if (!ready_q) begin
+      sweep_set_q <= sweep_set_q + 8'd1;
+    end
+  end
+
+  // A sweep write is held off while rst_n is low, so the SRAMs see no
+  // unknown enable before the first reset edge.
+  wire sweep_write = ~ready_q & rst_n;
+
+  assign sweeping   = ~ready_q;
+  assign tags_ready = ready_q;
+
+  // ==========================================================================
+  // Replacement bits
+  // ==========================================================================
+
+  // One bit per set names the least recently used image way. The bits carry
+  // no reset because the sweep clears them one set per cycle.
+  reg  [255:0] lru_q;
+  wire         fill_way = lru_q[fill_set];
+  wire         fill_image = fill_write & ~fill_sampler;
+
+  // ==========================================================================
+  // SRAM access
+  // ==========================================================================
+
+  wire [7:0]   address = sweeping ? sweep_set_q : (fill_write ? fill_set : lookup_set);
+  wire         image_lookup = lookup & ~lookup_sampler;
+  wire         sampler_lookup = lookup & lookup_sampler;
+  wire         write_way0 = fill_image & ~fill_way;
+  wire         write_way1 = fill_image & fill_way;
+  wire         write_sampler = fill_write & fill_sampler;
+  wire [31:0]  tag_word = sweeping ? 32'd0 : {9'd0, 1'b1, fill_tag};
+
+  wire [127:0] way0_data;
+  wire [127:0] way1_data;
+  wire [63:0]  sampler_data;
+  wire [31:0]  way0_tag;
+  wire [31:0]  way1_tag;
+  wire [31:0]  sampler_tag;
+
+  dfu_sram_256x128 u_way0_data (
+    .clk        (clk),
+    .enable     (image_lookup | write_way0),
+    .write      (write_way0),
+    .address    (address),
+    .write_data (fill_data),
+    .read_data  (way0_data)
+  );
+
+  dfu_sram_256x128 u_way1_data (
+    .clk        (clk),
+    .enable     (image_lookup | write_way1),
+    .write      (write_way1),
+    .address    (address),
+    .write_data (fill_data),
+    .read_data  (way1_data)
+  );
+
+  dfu_sram_256x64 u_sampler_data (
+    .clk        (clk),
+    .enable     (sampler_lookup | write_sampler),
+    .write      (write_sampler),
+    .address    (address),
+    .write_data (fill_data[63:0]),
+    .read_data  (sampler_data)
+  );
+
+  dfu_sram_256x32 u_way0_tag (
+    .clk        (clk),
+    .enable     (image_lookup | write_way0 | sweep_write),
+    .write      (write_way0 | sweep_write),
+    .address    (address),
+    .write_data (tag_word),
+    .read_data  (way0_tag)
+  );
+
+  dfu_sram_256x32 u_way1_tag (
+    .clk        (clk),
+    .enable     (image_lookup | write_way1 | sweep_write),
+    .write      (write_way1 | sweep_write),
+    .address    (address),
+    .write_data (tag_word),
+    .read_data  (way1_tag)
+  );
+
+  dfu_sram_256x32 u_sampler_tag (
+    .clk        (clk),
+    .enable     (sampler_lookup | write_sampler | sweep_write),
+    .write      (write_sampler | sweep_write),
+    .address    (address),
+    .write_data (tag_word),
+    .read_data  (sampler_tag)
+  );
+
+  // ==========================================================================
+  // Compare stage registers
+  // ==========================================================================
+
+  reg         stage_lookup_q;
+  reg         stage_fill_q;
+  reg         stage_sampler_q;
+  reg  [7:0]  stage_set_q;
+  reg  [21:0] stage_tag_q;
+  reg  [15:0] stage_lanes_q;
+  reg  [15:0] cancel_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stage_lookup_q  <= 1'b0;
+      stage_fill_q    <= 1'b0;
+      stage_sampler_q <= 1'b0;
+      stage_set_q     <= 8'd0;
+      stage_tag_q     <= 22'd0;
+      stage_lanes_q   <= 16'h0000;
+    end else begin
+      stage_lookup_q  <= lookup;
+      stage_fill_q    <= fill_write;
+      stage_sampler_q <= lookup_sampler;
+      stage_set_q     <= lookup_set;
+      stage_tag_q     <= lookup_tag;
+      stage_lanes_q   <= access_lanes;
+    end
+  end
+
+  // ==========================================================================
+  // Tag compare and way select
+  // ==========================================================================
+
+  // Tag words hold the valid bit in [22] and the tag in [21:0]
+  wire [31:0] stage_word = {9'd0, 1'b1, stage_tag_q};
+  wire hit_way0 = ~stage_sampler_q & (way0_tag == stage_word);
+  wire hit_way1 = ~stage_sampler_q & (way1_tag == stage_word);
+  wire hit_sampler = stage_sampler_q & (sampler_tag == stage_word);
+
+  // A fill written in the compare cycle of a lookup of its own line was not
+  // in the SRAMs when they were read, so the lookup takes the fill's data.
+  wire fill_bypass = stage_lookup_q
+                   & fill_write
+                   & (fill_sampler == stage_sampler_q)
+                   & (fill_set == stage_set_q)
+                   & (fill_tag == stage_tag_q);
+
+  wire [127:0] fill_word = fill_sampler ? {64'd0, fill_data[63:0]} : fill_data;
+  wire [127:0] read_word = (way0_data & {128{hit_way0}})
+                         | (way1_data & {128{hit_way1}})
+                         | ({64'd0, sampler_data} & {128{hit_sampler}});
+
+  wire lookup_hit = hit_way0 | hit_way1 | hit_sampler | fill_bypass;
+  wire [15:0] live_lanes = stage_lanes_q & ~cancel_q;
+
+  assign result_lookup = stage_lookup_q;
+  assign result_hit    = lookup_hit;
+  assign restore       = live_lanes & {16{stage_lookup_q & ~lookup_hit}};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cancel_q <= 16'h0000;
+    end else begin
+      cancel_q <= restore;
+    end
+  end
+
+  // ==========================================================================
+  // Replacement update
+  // ==========================================================================
+
+  // A fill marks the other way least recently used. A fill write and a hit
+  // in the same set at one edge leave the fill's value.
+  wire image_hit = stage_lookup_q & ~fill_bypass & (hit_way0 | hit_way1);
+
+  genvar s;
+  generate
+    for (s = 0; s < 256; s = s + 1) begin : g_lru
+      always @(posedge clk) begin
+        if (sweep_write && sweep_set_q == s) begin
+          lru_q[s] <= 1'b0;
+        end else if (fill_image && fill_set == s) begin
+          lru_q[s] <= ~fill_way;
+        end else if (image_hit && stage_set_q == s) begin
+          lru_q[s] <= hit_way0;
+        end
+      end
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Broadcast
+  // ==========================================================================
+
+  wire         bcast_gated_clk;
+  reg  [127:0] bcast_data_q;
+  reg  [15:0]  bcast_mask_q;
+  wire         deliver = stage_fill_q | (stage_lookup_q & lookup_hit);
+  wire         use_fill = stage_fill_q | fill_bypass;
+
+  dfu_clock_gate u_bcast_gate (
+    .clk         (clk),
+    .enable      (stage_lookup_q | stage_fill_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bcast_gated_clk)
+  );
+
+  always @(posedge bcast_gated_clk) begin
+    if (!rst_n) begin
+      bcast_data_q <= 128'd0;
+    end else begin
+      bcast_data_q <= use_fill ? fill_word : read_word;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bcast_mask_q <= 16'h0000;
+    end else begin
+      bcast_mask_q <= live_lanes & {16{deliver}};
+    end
+  end
+
+  assign bcast = {bcast_mask_q, bcast_data_q};
+
+endmodule
