@@ -1,0 +1,51 @@
+# ============================================================================
+# dfu_top_shift.sdc : dfu_top constraints, scan shift mode
+# ============================================================================
+# Times in ps, capacitances in fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+
+# Shift holds scan_en high. Every clock gate then passes clk, cfg_clk
+# included, so no divided clock is defined in this mode.
+set_case_analysis 1 [get_ports scan_en]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The staging macros have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ----------------------------------------------------------------------------
+# Port budgets, against the mean clock arrival at the registers
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# Every port is budgeted 3 ns at the 100 MHz shift clock
+set inputs [all_inputs -no_clocks]
+set_input_delay  {*}$core_clock -max 3000 $inputs
+set_input_delay  {*}$core_clock -min 0    $inputs
+set_output_delay {*}$core_clock -max 3000 [all_outputs]
+set_output_delay {*}$core_clock -min 0    [all_outputs]

@@ -1,0 +1,39 @@
+# ============================================================================
+# setup.tcl : dfu_top settings by stage
+# ============================================================================
+
+set design      dfu_top
+set black_boxes {dfu_slice}
+set macros      {fakeregfile_64x64}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set clock_period 940
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The die is the four slices, a spine and an east-west channel between
+# them, and a north band that holds the staging macros (28 um tall, with
+# a halo and a row of cells).
+set channel_width     12.000
+set north_band_height 34.020
+set die_margin        2.160
+set macro_halo        1.080
+
+# Texel pins spread over this length of the north and south edges
+set texel_pin_span    70.000
+
+# Scan chains of the top's own flops
+set scan_chains 6
+
+# ----------------------------------------------------------------------------
+# Placement and routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set place_density     0.55
