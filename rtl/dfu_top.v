@@ -2,9 +2,7 @@
 // dfu_top.v : texture descriptor fetch unit, top level
 // ============================================================================
 
-module dfu_top #(
-  parameter WINDOW_DEPTH = 24
-) (
+module dfu_top (
   input  wire           clk,
   input  wire           rst_n,
   input  wire           cfg_rst_n,
@@ -93,6 +91,9 @@ module dfu_top #(
     .gated_clk   (cfg_clk)
   );
 
+  // The slices are hardened with their default window depth, which bounds
+  // the misses outstanding at four windows.
+  localparam WINDOW_DEPTH     = 24;
   localparam OUTSTANDING_BITS = count_bits(4 * WINDOW_DEPTH);
 
   function integer count_bits;
@@ -251,9 +252,7 @@ module dfu_top #(
   wire [143:0] bcast       [0:3];
   wire [15:0]  credit      [0:3];
 
-  dfu_slice #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slice_nw (
+  dfu_slice u_slice_nw (
     .clk               (clk),
     .rst_n             (core_rst_n_q),
     .scan_en           (scan_en),
@@ -310,9 +309,7 @@ module dfu_top #(
     .cfg_invalidate    (invalidate)
   );
 
-  dfu_slice #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slice_sw (
+  dfu_slice u_slice_sw (
     .clk               (clk),
     .rst_n             (core_rst_n_q),
     .scan_en           (scan_en),
@@ -369,9 +366,7 @@ module dfu_top #(
     .cfg_invalidate    (invalidate)
   );
 
-  dfu_slice #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slice_ne (
+  dfu_slice u_slice_ne (
     .clk               (clk),
     .rst_n             (core_rst_n_q),
     .scan_en           (scan_en),
@@ -428,9 +423,7 @@ module dfu_top #(
     .cfg_invalidate    (invalidate)
   );
 
-  dfu_slice #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
-  ) u_slice_se (
+  dfu_slice u_slice_se (
     .clk               (clk),
     .rst_n             (core_rst_n_q),
     .scan_en           (scan_en),
