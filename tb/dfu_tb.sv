@@ -1,0 +1,1355 @@
+// ============================================================================
+// dfu_tb.sv : self-checking top-level testbench of dfu_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dfu_tb;
+  import dfu_ref_model::*;
+
+  localparam int HIT_LATENCY   = 8;
+  localparam int SWEEP_MIN     = 256;
+  localparam int SWEEP_MAX     = 264;
+  localparam int WINDOW_CYCLES = 1000;
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  real  period_ns;
+  logic clk;
+  logic axi_clock;
+  logic cfg_clken;
+
+  initial begin
+    period_ns = 0.94;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The SoC's AXI clock, at half the core clock and rising with it
+  initial begin
+    axi_clock = 0;
+    #(period_ns / 2.0);
+    forever begin
+      axi_clock = ~axi_clock;
+      #(period_ns);
+    end
+  end
+
+  // cfg_clken is high in the core cycle that ends at an AXI clock rising edge.
+  initial cfg_clken = 0;
+  always @(negedge clk)
+    cfg_clken = !axi_clock;
+
+  always @(negedge clk)
+    cycle = cycle + 1;
+
+  // --------------------------------------------------------------------------
+  // Device under test
+  // --------------------------------------------------------------------------
+
+  logic           rst_n;
+  logic           cfg_rst_n;
+  logic [15:0]    lane_req_valid;
+  logic [15:0]    lane_req_ready;
+  logic [511:0]   lane_req_handle;
+  logic [15:0]    lane_req_sampler;
+  logic [15:0]    lane_desc_valid;
+  logic [15:0]    lane_desc_ready;
+  logic [2559:0]  lane_desc_data;
+  logic           texel_in_valid;
+  logic [511:0]   texel_in_data;
+  logic           texel_out_valid;
+  logic [511:0]   texel_out_data;
+  logic           l2_req_valid;
+  logic           l2_req_ready;
+  logic [39:0]    l2_req_addr;
+  logic [7:0]     l2_req_id;
+  logic           l2_fill_valid;
+  logic           l2_fill_ready;
+  logic [7:0]     l2_fill_id;
+  logic [127:0]   l2_fill_data;
+  logic           axi_awvalid;
+  logic           axi_awready;
+  logic [11:0]    axi_awaddr;
+  logic           axi_wvalid;
+  logic           axi_wready;
+  logic [31:0]    axi_wdata;
+  logic [3:0]     axi_wstrb;
+  logic           axi_bvalid;
+  logic           axi_bready;
+  logic [1:0]     axi_bresp;
+  logic           axi_arvalid;
+  logic           axi_arready;
+  logic [11:0]    axi_araddr;
+  logic           axi_rvalid;
+  logic           axi_rready;
+  logic [31:0]    axi_rdata;
+  logic [1:0]     axi_rresp;
+  logic           scan_en;
+  logic [37:0]    scan_in;
+  logic [37:0]    scan_out;
+
+  dfu_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cfg_rst_n        (cfg_rst_n),
+    .cfg_clken        (cfg_clken),
+    .lane_req_valid   (lane_req_valid),
+    .lane_req_ready   (lane_req_ready),
+    .lane_req_handle  (lane_req_handle),
+    .lane_req_sampler (lane_req_sampler),
+    .lane_desc_valid  (lane_desc_valid),
+    .lane_desc_ready  (lane_desc_ready),
+    .lane_desc_data   (lane_desc_data),
+    .texel_in_valid   (texel_in_valid),
+    .texel_in_data    (texel_in_data),
+    .texel_out_valid  (texel_out_valid),
+    .texel_out_data   (texel_out_data),
+    .l2_req_valid     (l2_req_valid),
+    .l2_req_ready     (l2_req_ready),
+    .l2_req_addr      (l2_req_addr),
+    .l2_req_id        (l2_req_id),
+    .l2_fill_valid    (l2_fill_valid),
+    .l2_fill_ready    (l2_fill_ready),
+    .l2_fill_id       (l2_fill_id),
+    .l2_fill_data     (l2_fill_data),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_awaddr       (axi_awaddr),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_bresp        (axi_bresp),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_araddr       (axi_araddr),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  initial begin
+    scan_en = 0;
+    scan_in = '0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Reset history
+  // --------------------------------------------------------------------------
+
+  // Bit k is set when a reset was sampled at the edge k+1 edges old_value the
+  // current one, which is how the interface times every reset rule.
+  logic          checking;
+  logic [511:0]  reset_history;
+  logic [7:0]    both_reset_history;
+  logic [15:0]   ready_seen;
+  longint        resets_applied;
+
+  initial begin
+    checking           = 0;
+    reset_history      = '1;
+    both_reset_history = '1;
+    ready_seen         = '0;
+    resets_applied     = 0;
+    rst_n              = 0;
+    cfg_rst_n          = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_history      <= {reset_history[510:0], !(rst_n && cfg_rst_n)};
+    both_reset_history <= {both_reset_history[6:0], !rst_n && !cfg_rst_n};
+    if (!(rst_n && cfg_rst_n) && reset_history[0] == 1'b0)
+      resets_applied++;
+  end
+
+  // Lane readiness through resets and the tag sweep
+  always @(posedge clk) begin
+    if (checking) begin
+      if (|reset_history[SWEEP_MIN-1:1] && lane_req_ready != 16'd0)
+        fail($sformatf("lane_req_ready %04h high during a reset or within %0d cycles after it",
+                       lane_req_ready, SWEEP_MIN));
+      if (reset_history[0])
+        ready_seen = '0;
+      ready_seen |= lane_req_ready;
+      if (reset_history[SWEEP_MAX-1] && reset_history[SWEEP_MAX-2:0] == '0 && ready_seen != 16'hFFFF)
+        fail($sformatf("lane_req_ready %04h: some lanes did not rise within %0d cycles of a reset",
+                       ready_seen, SWEEP_MAX));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Configuration clock phase (R12)
+  // --------------------------------------------------------------------------
+
+  realtime last_clk_rise;
+  realtime last_axi_rise;
+  logic    previous_clken;
+  logic    clken_at_edge;
+  longint  phase_checks;
+
+  initial begin
+    last_clk_rise  = -1.0;
+    last_axi_rise  = -2.0;
+    previous_clken = 0;
+    clken_at_edge  = 0;
+    phase_checks   = 0;
+  end
+
+  always @(posedge axi_clock)
+    last_axi_rise = $realtime;
+
+  always @(posedge clk) begin
+    last_clk_rise  = $realtime;
+    previous_clken = clken_at_edge;
+    clken_at_edge  = cfg_clken;
+  end
+
+  always @(negedge clk) begin
+    if (cycle > 4) begin
+      if (clken_at_edge == previous_clken)
+        fail("cfg_clken did not alternate");
+      if (clken_at_edge && last_axi_rise != last_clk_rise)
+        fail("a cfg_clk rising edge is not an AXI clock rising edge");
+      if (!clken_at_edge && last_axi_rise == last_clk_rise)
+        fail("an AXI clock rising edge passed without a cfg_clk edge");
+      phase_checks++;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Agents and scoreboard
+  // --------------------------------------------------------------------------
+
+  heap_config_t heap_config;
+
+  dfu_lane_driver lanes (
+    .clk         (clk),
+    .req_valid   (lane_req_valid),
+    .req_ready   (lane_req_ready),
+    .req_handle  (lane_req_handle),
+    .req_sampler (lane_req_sampler),
+    .desc_ready  (lane_desc_ready)
+  );
+
+  dfu_scoreboard scoreboard (
+    .clk           (clk),
+    .checking      (checking),
+    .reset_history (reset_history),
+    .heap_config   (heap_config),
+    .req_valid     (lane_req_valid),
+    .req_ready     (lane_req_ready),
+    .req_handle    (lane_req_handle),
+    .req_sampler   (lane_req_sampler),
+    .desc_valid    (lane_desc_valid),
+    .desc_ready    (lane_desc_ready),
+    .desc_data     (lane_desc_data),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_addr   (l2_req_addr),
+    .l2_req_id     (l2_req_id)
+  );
+
+  dfu_l2_model l2 (
+    .clk                (clk),
+    .checking           (checking),
+    .reset_history      (reset_history),
+    .both_reset_history (both_reset_history),
+    .req_valid          (l2_req_valid),
+    .req_ready          (l2_req_ready),
+    .req_addr           (l2_req_addr),
+    .req_id             (l2_req_id),
+    .fill_valid         (l2_fill_valid),
+    .fill_ready         (l2_fill_ready),
+    .fill_id            (l2_fill_id),
+    .fill_data          (l2_fill_data)
+  );
+
+  dfu_axi_master axi (
+    .clk         (clk),
+    .checking    (checking),
+    .cfg_clken   (cfg_clken),
+    .cfg_rst_n   (cfg_rst_n),
+    .heap_config (heap_config),
+    .awvalid     (axi_awvalid),
+    .awready     (axi_awready),
+    .awaddr      (axi_awaddr),
+    .wvalid      (axi_wvalid),
+    .wready      (axi_wready),
+    .wdata       (axi_wdata),
+    .wstrb       (axi_wstrb),
+    .bvalid      (axi_bvalid),
+    .bready      (axi_bready),
+    .bresp       (axi_bresp),
+    .arvalid     (axi_arvalid),
+    .arready     (axi_arready),
+    .araddr      (axi_araddr),
+    .rvalid      (axi_rvalid),
+    .rready      (axi_rready),
+    .rdata       (axi_rdata),
+    .rresp       (axi_rresp)
+  );
+
+  dfu_texel_agent texel (
+    .clk       (clk),
+    .in_valid  (texel_in_valid),
+    .in_data   (texel_in_data),
+    .out_valid (texel_out_valid),
+    .out_data  (texel_out_data)
+  );
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  // Tests act a quarter period after a rising edge, away from both edges.
+  task automatic step(int count = 1);
+    repeat (count) @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  // True when the coming clk edge is a cfg_clk edge
+  function automatic bit next_edge_is_cfg();
+    return !clken_at_edge;
+  endfunction
+
+  task automatic align_to_cfg_phase(bit cfg_edge_next);
+    while (next_edge_is_cfg() != cfg_edge_next)
+      step();
+  endtask
+
+  // Drive a reset for a number of clk edges, starting at the coming edge.
+  task automatic apply_reset(bit core, bit configuration, int edges);
+    if (core)
+      rst_n = 0;
+    if (configuration)
+      cfg_rst_n = 0;
+    step(edges);
+    rst_n     = 1;
+    cfg_rst_n = 1;
+  endtask
+
+  task automatic wait_lanes_ready();
+    int waited;
+    waited = 0;
+    while (lane_req_ready != 16'hFFFF) begin
+      step();
+      waited++;
+      if (waited > SWEEP_MAX + 16)
+        fail($sformatf("lane_req_ready %04h never rose after a reset", lane_req_ready));
+    end
+  endtask
+
+  task automatic wait_axi(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!axi.idle()) begin
+      step();
+      waited++;
+      if (waited > limit)
+        fail($sformatf("AXI4-Lite transfer not answered in %0d cycles", limit));
+    end
+  endtask
+
+  function automatic bit lanes_quiet();
+    return lanes.directed_left() == 0 && lane_req_valid == 16'd0;
+  endfunction
+
+  // Every request answered and every fill delivered
+  task automatic drain(int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!(lanes_quiet() && scoreboard.outstanding() == 0 && l2.owed_count() == 0)) begin
+      step();
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%0d requests never answered, %0d fills owed, %0d directed requests not taken",
+                       scoreboard.outstanding(), l2.owed_count(), lanes.directed_left()));
+    end
+  endtask
+
+  task automatic stop_traffic();
+    lanes.traffic = TRAFFIC_IDLE;
+    lanes.withdraw_percent = 0;
+    step(2);
+  endtask
+
+  task automatic quiet_l2();
+    l2.request_ready_percent = 100;
+    l2.fill_valid_percent    = 100;
+    l2.latency_min           = 4;
+    l2.latency_max           = 12;
+    l2.hold                  = 0;
+    l2.release_all();
+  endtask
+
+  task automatic read_word(logic [11:0] address, output logic [31:0] data);
+    axi.read(address, READ_COLLECT);
+    wait_axi();
+    data = axi.results[$].data;
+  endtask
+
+  task automatic invalidate();
+    logic [31:0] value;
+    int          polls;
+    axi.write(REG_CTRL, 32'h1);
+    wait_axi();
+    axi.read(REG_CTRL, READ_EXPECT, 32'h1, 32'hFFFF_FFFF);
+    axi.read(REG_STATUS, READ_EXPECT, 32'h1, 32'h1);
+    wait_axi();
+    polls = 0;
+    do begin
+      read_word(REG_CTRL, value);
+      polls++;
+      if (polls > 200)
+        fail("CTRL.INVALIDATE never cleared");
+    end while (value != 32'h0);
+    axi.read(REG_STATUS, READ_EXPECT, 32'h0, 32'h1);
+    wait_axi();
+  endtask
+
+  task automatic program_heap(heap_config_t value);
+    axi.write(REG_IMAGE_BASE_LO,   value.image_base[31:0]);
+    axi.write(REG_IMAGE_BASE_HI,   {24'd0, value.image_base[39:32]});
+    axi.write(REG_IMAGE_COUNT,     value.image_count);
+    axi.write(REG_SAMPLER_BASE_LO, value.sampler_base[31:0]);
+    axi.write(REG_SAMPLER_BASE_HI, {24'd0, value.sampler_base[39:32]});
+    axi.write(REG_SAMPLER_COUNT,   value.sampler_count);
+    wait_axi();
+    invalidate();
+    step(2);
+  endtask
+
+  task automatic check_config_registers();
+    axi.read(REG_IMAGE_BASE_LO);
+    axi.read(REG_IMAGE_BASE_HI);
+    axi.read(REG_IMAGE_COUNT);
+    axi.read(REG_SAMPLER_BASE_LO);
+    axi.read(REG_SAMPLER_BASE_HI);
+    axi.read(REG_SAMPLER_COUNT);
+    axi.read(REG_CTRL, READ_EXPECT, 32'h0);
+    wait_axi();
+  endtask
+
+  // Status counters against the L2 model, with no traffic
+  task automatic check_status_counters();
+    axi.read(REG_L2_REQUEST_COUNT, READ_EXPECT, 32'(l2.requests_since_reset));
+    axi.read(REG_L2_FILL_COUNT,    READ_EXPECT, 32'(l2.live_fills_since_reset));
+    axi.read(REG_L2_OUTSTANDING,   READ_EXPECT, 32'(l2.owed_count()));
+    axi.read(REG_STATUS, READ_EXPECT, {30'd0, l2.owed_count() != 0, 1'b0});
+    wait_axi();
+  endtask
+
+  function automatic heap_config_t default_config();
+    heap_config_t value;
+    value.image_base    = 40'h01_2345_6780;
+    value.image_count   = 32'h0100_0000;
+    value.sampler_base  = 40'h80_0000_1238;
+    value.sampler_count = 32'h0080_0000;
+    return value;
+  endfunction
+
+  // Power-up: both resets, the tag sweep, then the heap
+  task automatic bring_up(heap_config_t value);
+    step(6);
+    checking = 1;
+    step(6);
+    rst_n     = 1;
+    cfg_rst_n = 1;
+    wait_lanes_ready();
+    program_heap(value);
+  endtask
+
+  // Tags never used old_value, so each such line misses
+  int unsigned next_fresh_tag;
+  initial next_fresh_tag = 22'h100;
+
+  function automatic logic [31:0] fresh_handle(int bank, int set = -1);
+    logic [7:0] line_set;
+    line_set = (set < 0) ? 8'(random_below(256)) : 8'(set);
+    next_fresh_tag++;
+    return make_handle(22'(next_fresh_tag), line_set, 2'(bank));
+  endfunction
+
+  function automatic logic [39:0] address_of(logic [31:0] handle, bit sampler);
+    return line_address(handle, sampler, heap_config);
+  endfunction
+
+  // Request each line once and wait for the answers.
+  task automatic make_resident(logic [31:0] handles [$], bit samplers [$]);
+    foreach (handles[index])
+      lanes.push(index % 16, handles[index], samplers[index]);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Streaming and credit check
+  // --------------------------------------------------------------------------
+
+  // Each lane in turn sends CREDITS+1 back-to-back requests to a resident
+  // line of every bank, four lanes at once in four different banks. Every
+  // request must be taken in consecutive cycles and answered HIT_LATENCY
+  // cycles later, which fails if a lane has lost a credit of that bank.
+  logic [31:0] credit_line [4];
+
+  task automatic prepare_credit_lines();
+    logic [31:0] handles [$];
+    bit          samplers [$];
+    for (int bank = 0; bank < 4; bank++) begin
+      credit_line[bank] = make_handle(22'h3, 8'(200 + bank), 2'(bank));
+      handles.push_back(credit_line[bank]);
+      samplers.push_back(0);
+    end
+    make_resident(handles, samplers);
+  endtask
+
+  task automatic check_credits(string label);
+    for (int group = 0; group < 4; group++)
+      for (int rotation = 0; rotation < 4; rotation++) begin
+        longint first_taken [16];
+        drain();
+        step(4);
+        for (int index = 0; index < 4; index++) begin
+          int lane;
+          lane = group + 4 * index;
+          for (int request = 0; request <= CREDITS; request++)
+            lanes.push(lane, credit_line[(index + rotation) % 4], 0);
+          first_taken[lane] = -1;
+        end
+        for (int wait_cycle = 0; wait_cycle < 2 * HIT_LATENCY + 2 * CREDITS; wait_cycle++) begin
+          step();
+          for (int index = 0; index < 4; index++) begin
+            int lane;
+            lane = group + 4 * index;
+            if (first_taken[lane] < 0 && scoreboard.taken_count[lane] != 0)
+              first_taken[lane] = scoreboard.last_taken_cycle[lane];
+          end
+        end
+        drain();
+        for (int index = 0; index < 4; index++) begin
+          int lane;
+          lane = group + 4 * index;
+          if (scoreboard.history[lane].size() < CREDITS + 1)
+            fail($sformatf("%s: lane %0d answered %0d of %0d streamed requests", label, lane,
+                           scoreboard.history[lane].size(), CREDITS + 1));
+          for (int request = 0; request <= CREDITS; request++) begin
+            record_t record;
+            record = scoreboard.history[lane][scoreboard.history[lane].size() - 1 - CREDITS + request];
+            if (request > 0 && record.taken_cycle
+                != scoreboard.history[lane][scoreboard.history[lane].size() - 1 - CREDITS].taken_cycle + request)
+              fail($sformatf("%s: lane %0d request %0d to bank %0d not taken in its cycle (credit lost?)",
+                             label, lane, request, (index + rotation) % 4));
+            if (record.delivered_cycle - record.taken_cycle != HIT_LATENCY)
+              fail($sformatf("%s: lane %0d request %0d to bank %0d answered after %0d cycles, not %0d",
+                             label, lane, request, (index + rotation) % 4,
+                             record.delivered_cycle - record.taken_cycle, HIT_LATENCY));
+          end
+        end
+      end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // End of run
+  // --------------------------------------------------------------------------
+
+  task automatic finish_run();
+    stop_traffic();
+    quiet_l2();
+    drain();
+    wait_axi();
+    step(4);
+    if (scoreboard.outstanding() != 0 || l2.owed_count() != 0)
+      fail("requests left at the end of the run");
+    $display("checks %0d, requests %0d, descriptors %0d, L2 requests %0d, fills %0d (%0d stale), texel beats %0d, AXI reads %0d, writes %0d",
+             checks, lanes.taken_total, scoreboard.delivered_total, l2.requests_total,
+             l2.fills_total, l2.stale_fills, texel.beats_checked, axi.reads_done, axi.writes_done);
+    $display("FIGURE cycles %0d", cycle);
+    if (failed)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic measure(string label, output real per_cycle);
+    longint start_delivered;
+    longint start_requests;
+    step(100);
+    start_delivered = scoreboard.delivered_total;
+    start_requests  = l2.requests_total;
+    step(WINDOW_CYCLES);
+    per_cycle = real'(scoreboard.delivered_total - start_delivered) / real'(WINDOW_CYCLES);
+    if (l2.requests_total != start_requests)
+      fail($sformatf("%s: %0d L2 requests during a workload of resident lines", label,
+                     l2.requests_total - start_requests));
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] handles [$];
+    bit          samplers [$];
+    real         merged_even;
+    real         merged_13;
+    real         merged_7;
+    real         distinct;
+    realtime     traffic_start;
+
+    bring_up(default_config());
+    texel.mode = BEATS_RANDOM;
+
+    // Four merged lines, one per bank, and sixteen distinct lines
+    for (int bank = 0; bank < 4; bank++) begin
+      lanes.merged_line[bank] = {bank % 2 == 1, make_handle(22'h11 + 22'(bank), 8'(8 + bank), 2'(bank))};
+      handles.push_back(lanes.merged_line[bank].handle);
+      samplers.push_back(lanes.merged_line[bank].sampler);
+    end
+    lanes.clear_own_lines();
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [32:0] line;
+      line = {lane % 3 == 0, make_handle(22'h40 + 22'(lane), 8'(16 + lane), 2'(lane % 4))};
+      lanes.own_lines[lane].push_back(line);
+      handles.push_back(line[31:0]);
+      samplers.push_back(line[32]);
+    end
+    make_resident(handles, samplers);
+
+    traffic_start = $realtime;
+    lanes.set_ready(100);
+    lanes.traffic = TRAFFIC_MERGED;
+
+    lanes.merged_split = '{4, 4, 4, 4};
+    measure("merged 4/4/4/4", merged_even);
+    lanes.merged_split = '{13, 1, 1, 1};
+    measure("merged 13/1/1/1", merged_13);
+    lanes.merged_split = '{7, 3, 3, 3};
+    measure("merged 7/3/3/3", merged_7);
+
+    lanes.traffic = TRAFFIC_OWN_LINES;
+    measure("distinct", distinct);
+
+    $display("FIGURE merged_handles_per_cycle %0.3f", merged_even);
+    $display("FIGURE merged_13_1_1_1_handles_per_cycle %0.3f", merged_13);
+    $display("FIGURE merged_7_3_3_3_handles_per_cycle %0.3f", merged_7);
+    $display("FIGURE distinct_handles_per_cycle %0.3f", distinct);
+    $display("FIGURE workload_start_ns %0.1f", traffic_start);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+
+    if (merged_even < 16.0 || merged_13 < 16.0 || merged_7 < 16.0)
+      fail($sformatf("merged throughput %0.3f, %0.3f, %0.3f handles per cycle, below 16",
+                     merged_even, merged_13, merged_7));
+    if (distinct < 4.0)
+      fail($sformatf("distinct throughput %0.3f handles per cycle, below 4", distinct));
+  endtask
+
+  // ==========================================================================
+  // Test: latency
+  // ==========================================================================
+
+  task automatic test_latency();
+    logic [31:0] handles [$];
+    bit          samplers [$];
+    longint      worst;
+    int          lanes_tried [4];
+
+    bring_up(default_config());
+    for (int bank = 0; bank < 4; bank++) begin
+      handles.push_back(make_handle(22'h21, 8'(40 + bank), 2'(bank)));
+      samplers.push_back(0);
+      handles.push_back(make_handle(22'h22, 8'(40 + bank), 2'(bank)));
+      samplers.push_back(1);
+    end
+    make_resident(handles, samplers);
+
+    // Uncontended hits from lanes of every slice to every bank
+    worst = 0;
+    lanes_tried = '{0, 6, 9, 15};
+    foreach (lanes_tried[index])
+      for (int line = 0; line < 8; line++) begin
+        int lane;
+        lane = lanes_tried[index];
+        step(12);
+        lanes.push(lane, handles[line], samplers[line]);
+        drain();
+        if (scoreboard.last_latency[lane] != HIT_LATENCY)
+          fail($sformatf("lane %0d hit on %08h answered after %0d cycles, not %0d", lane,
+                         handles[line], scoreboard.last_latency[lane], HIT_LATENCY));
+        if (scoreboard.last_latency[lane] > worst)
+          worst = scoreboard.last_latency[lane];
+      end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // One lane streaming to the resident lines of one bank (R9)
+    for (int trial = 0; trial < 6; trial++) begin
+      int     lane;
+      int     bank;
+      longint start_taken;
+      longint start_delivered;
+      lane = (trial * 5) % 16;
+      bank = trial % 4;
+      lanes.clear_own_lines();
+      lanes.own_lines[lane].push_back({1'b0, handles[2 * bank]});
+      lanes.own_lines[lane].push_back({1'b1, handles[2 * bank + 1]});
+      lanes.lane_enable = 16'd1 << lane;
+      lanes.traffic     = TRAFFIC_OWN_LINES;
+      step(HIT_LATENCY + 12);
+      start_taken     = scoreboard.taken_count[lane];
+      start_delivered = scoreboard.delivered_count[lane];
+      step(200);
+      if (scoreboard.taken_count[lane] - start_taken != 200
+          || scoreboard.delivered_count[lane] - start_delivered != 200)
+        fail($sformatf("lane %0d streaming to bank %0d: %0d requests taken and %0d answered in 200 cycles",
+                       lane, bank, scoreboard.taken_count[lane] - start_taken,
+                       scoreboard.delivered_count[lane] - start_delivered));
+      stop_traffic();
+      lanes.lane_enable = 16'hFFFF;
+      drain();
+    end
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+
+  heap_config_t random_heap;
+
+  function automatic heap_config_t random_config();
+    heap_config_t value;
+    value.image_base    = {random64()} & 40'hFF_FFFF_FFF0;
+    value.sampler_base  = (value.image_base + 40'h80_0000_0000 + (40'(random_below(16)) << 3))
+                          & 40'hFF_FFFF_FFF8;
+    value.image_count   = 32'h1000 + random_below(32'h800);
+    value.sampler_count = 32'h1000 + random_below(32'h800);
+    return value;
+  endfunction
+
+  // A few sets with many tags each, so lines are evicted, plus the handles
+  // around each count and a few far out of bounds
+  task automatic fill_random_pool(heap_config_t value);
+    int sets [4];
+    lanes.pool.delete();
+    foreach (sets[index])
+      sets[index] = random_below(256);
+    for (int bank = 0; bank < 4; bank++)
+      foreach (sets[index])
+        for (int tag = 0; tag < 6; tag++) begin
+          lanes.pool.push_back({1'b0, make_handle(22'(tag), 8'(sets[index]), 2'(bank))});
+          if (tag < 4)
+            lanes.pool.push_back({1'b1, make_handle(22'(tag), 8'(sets[index]), 2'(bank))});
+        end
+    lanes.pool.push_back({1'b0, value.image_count - 32'd1});
+    lanes.pool.push_back({1'b0, value.image_count});
+    lanes.pool.push_back({1'b0, value.image_count + 32'd1});
+    lanes.pool.push_back({1'b1, value.sampler_count - 32'd1});
+    lanes.pool.push_back({1'b1, value.sampler_count});
+    lanes.pool.push_back({1'b1, value.sampler_count + 32'd1});
+    lanes.pool.push_back({1'b0, 32'hFFFF_FFFF});
+    lanes.pool.push_back({1'b1, 32'hFFFF_FFFC});
+    lanes.pool.push_back({1'b0, make_handle(22'h3FF, 8'(sets[0]), 2'd1)});
+  endtask
+
+  task automatic random_traffic(int cycles);
+    lanes.traffic = TRAFFIC_RANDOM;
+    for (int phase = 0; phase < cycles / 200; phase++) begin
+      lanes.valid_percent    = 20 + random_below(81);
+      lanes.withdraw_percent = chance(30) ? 10 : 0;
+      for (int lane = 0; lane < 16; lane++)
+        lanes.ready_percent[lane] = chance(20) ? random_below(30) : 50 + random_below(51);
+      l2.request_ready_percent = 30 + random_below(71);
+      l2.fill_valid_percent    = 30 + random_below(71);
+      l2.latency_min           = 2 + random_below(10);
+      l2.latency_max           = l2.latency_min + random_below(80);
+      l2.hold                  = chance(15);
+      if (!l2.hold)
+        l2.release_all();
+      if (chance(40))
+        axi.read(REG_STATUS, READ_COLLECT);
+      if (chance(40))
+        axi.read(12'(REG_IMAGE_COUNT + 16 * random_below(2)));
+      step(200);
+    end
+    l2.hold = 0;
+    l2.release_all();
+  endtask
+
+  task automatic test_random(int seed);
+    random_heap = random_config();
+    if (seed % 2 == 0)
+      random_heap.image_base = 40'hFF_FFFF_F000 - (40'(random_below(64)) << 4);
+    bring_up(random_heap);
+    texel.mode = BEATS_RANDOM;
+    prepare_credit_lines();
+    fill_random_pool(random_heap);
+    random_traffic(4000);
+    stop_traffic();
+    quiet_l2();
+    drain();
+    wait_axi();
+    check_status_counters();
+    lanes.set_ready(100);
+    check_credits("random");
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  // Traffic that keeps misses outstanding
+  task automatic start_miss_traffic();
+    lanes.pool.delete();
+    for (int bank = 0; bank < 4; bank++)
+      for (int count = 0; count < 12; count++) begin
+        logic [31:0] handle;
+        handle = fresh_handle(bank);
+        lanes.pool.push_back({count % 3 == 0, handle});
+      end
+    lanes.valid_percent = 60;
+    lanes.set_ready(80);
+    l2.latency_min = 20;
+    l2.latency_max = 60;
+    l2.request_ready_percent = 100;
+    lanes.traffic = TRAFFIC_RANDOM;
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] handles [$];
+    bit          samplers [$];
+    logic [31:0] value;
+    heap_config_t second_heap;
+
+    bring_up(default_config());
+    texel.mode = BEATS_BURST;
+    prepare_credit_lines();
+
+    // Core reset alone in mid-traffic, with fills owed across it
+    start_miss_traffic();
+    step(60);
+    l2.hold = 1;
+    step(20);
+    if (l2.owed_count() == 0)
+      fail("resets: no fill owed old_value the core reset");
+    apply_reset(1, 0, 3);
+    step(30);
+    l2.hold = 0;
+    l2.release_all();
+    wait_lanes_ready();
+    step(200);
+    stop_traffic();
+    quiet_l2();
+    drain();
+    check_config_registers();
+    check_status_counters();
+    if (l2.stale_fills == 0)
+      fail("resets: no stale fill was offered after the core reset");
+
+    // Core reset with every descriptor held back (R2)
+    for (int bank = 0; bank < 4; bank++) begin
+      handles.push_back(make_handle(22'h31, 8'(50 + bank), 2'(bank)));
+      samplers.push_back(bank == 2);
+    end
+    make_resident(handles, samplers);
+    lanes.set_ready(0);
+    for (int lane = 0; lane < 16; lane++)
+      for (int count = 0; count < 3; count++)
+        lanes.push(lane, handles[(lane + count) % 4], samplers[(lane + count) % 4]);
+    step(40);
+    if (lane_desc_valid != 16'hFFFF)
+      fail($sformatf("resets: descriptors %04h not all waiting old_value the reset", lane_desc_valid));
+    align_to_cfg_phase(0);
+    apply_reset(1, 0, 2);
+    step(40);
+    lanes.set_ready(100);
+    wait_lanes_ready();
+    lanes.set_ready(0);
+    for (int lane = 0; lane < 16; lane++)
+      lanes.push(lane, handles[lane % 4], samplers[lane % 4]);
+    step(30);
+    lanes.set_ready(100);
+    drain();
+
+    // Configuration reset alone with misses outstanding (R4)
+    start_miss_traffic();
+    step(60);
+    l2.hold = 1;
+    step(30);
+    stop_traffic();
+    axi.read(REG_IMAGE_BASE_LO);
+    align_to_cfg_phase(1);
+    apply_reset(0, 1, 4);
+    axi.read(REG_IMAGE_COUNT);
+    axi.read(REG_IMAGE_BASE_LO);
+    wait_axi();
+    check_config_registers();
+    wait_lanes_ready();
+
+    // Every handle is out of bounds until the counts are written again.
+    for (int lane = 0; lane < 16; lane++)
+      lanes.push(lane, handles[lane % 4], samplers[lane % 4]);
+    step(40);
+    l2.hold = 0;
+    l2.release_all();
+    drain();
+    second_heap = default_config();
+    second_heap.image_base   = 40'h33_0000_0100;
+    second_heap.sampler_base = 40'hC4_0000_0040;
+    program_heap(second_heap);
+    for (int lane = 0; lane < 16; lane++)
+      lanes.push(lane, handles[lane % 4], samplers[lane % 4]);
+    drain();
+    check_status_counters();
+
+    // Back-to-back core resets with the fills held back (R5)
+    for (int gap = 0; gap < 2; gap++) begin
+      start_miss_traffic();
+      step(50);
+      l2.hold = 1;
+      step(30);
+      apply_reset(1, 0, 2);
+      step(gap == 0 ? 2 : 60);
+      apply_reset(1, 0, 1);
+      wait_lanes_ready();
+      step(150);
+      if (l2.stale_count() == 0)
+        fail("resets: no fill still owed after the back-to-back resets");
+      l2.hold = 0;
+      l2.release_all();
+      step(100);
+      stop_traffic();
+      quiet_l2();
+      drain();
+      check_status_counters();
+    end
+
+    // One-cycle rst_n on each cfg_clk phase (R5)
+    for (int phase = 0; phase < 2; phase++) begin
+      start_miss_traffic();
+      step(80);
+      align_to_cfg_phase(phase);
+      apply_reset(1, 0, 1);
+      wait_lanes_ready();
+      step(100);
+      stop_traffic();
+      quiet_l2();
+      drain();
+      check_config_registers();
+      check_status_counters();
+    end
+
+    // Both resets together: L2 drops what it owes and the counters clear.
+    start_miss_traffic();
+    step(60);
+    l2.hold = 1;
+    step(20);
+    apply_reset(1, 1, 4);
+    axi.read(REG_L2_OUTSTANDING, READ_EXPECT, 32'h0);
+    wait_axi();
+    check_config_registers();
+    wait_lanes_ready();
+    stop_traffic();
+    quiet_l2();
+    drain();
+    check_status_counters();
+
+    program_heap(default_config());
+    check_credits("resets");
+  endtask
+
+  // ==========================================================================
+  // Test: texel bus and AXI4-Lite
+  // ==========================================================================
+
+  task automatic test_texel_axi();
+    logic [31:0] handles [$];
+    bit          samplers [$];
+    logic [31:0] value;
+    logic [11:0] unmapped [10];
+    logic [11:0] writable [6];
+    logic [11:0] read_only [5];
+    longint      mark;
+
+    texel.mode = BEATS_SINGLE;
+    step(6);
+    checking = 1;
+    step(6);
+    rst_n     = 1;
+    cfg_rst_n = 1;
+
+    // Reset values, with the tag sweep still running
+    axi.read(REG_STATUS, READ_EXPECT, 32'h1, 32'h1);
+    axi.read(REG_CTRL, READ_EXPECT, 32'h0);
+    wait_axi();
+    wait_lanes_ready();
+    texel.mode = BEATS_BURST;
+    unmapped  = '{12'h008, 12'h00C, 12'h01C, 12'h02C, 12'h030, 12'h03C, 12'h04C, 12'h054, 12'h100, 12'hFFC};
+    writable  = '{REG_IMAGE_BASE_LO, REG_IMAGE_BASE_HI, REG_IMAGE_COUNT,
+                  REG_SAMPLER_BASE_LO, REG_SAMPLER_BASE_HI, REG_SAMPLER_COUNT};
+    read_only = '{REG_STATUS, REG_L2_REQUEST_COUNT, REG_L2_FILL_COUNT, REG_L2_OUTSTANDING,
+                  REG_STAGING_OVERFLOW};
+    check_config_registers();
+    foreach (read_only[index])
+      axi.read(read_only[index], READ_EXPECT, 32'h0);
+    foreach (unmapped[index])
+      axi.read(unmapped[index], READ_EXPECT, 32'h0);
+    wait_axi();
+
+    // Write and read back with strobes, orders and low address bits
+    for (int round = 0; round < 4; round++)
+      foreach (writable[index]) begin
+        axi.write(writable[index] | 12'(random_below(4)), 32'(random64()), 4'(random64()),
+                  order_t'(random_below(3)), random_below(2));
+        axi.read(writable[index] | 12'(random_below(4)));
+        wait_axi();
+      end
+
+    // Read-only, reserved and unmapped words ignore writes.
+    foreach (read_only[index])
+      axi.write(read_only[index], 32'hFFFF_FFFF);
+    foreach (unmapped[index])
+      axi.write(unmapped[index], 32'(random64()), 4'hF, order_t'(random_below(3)));
+    axi.write(REG_CTRL, 32'hFFFF_FFFE);
+    wait_axi();
+    foreach (read_only[index])
+      axi.read(read_only[index], READ_EXPECT, 32'h0);
+    foreach (unmapped[index])
+      axi.read(unmapped[index], READ_EXPECT, 32'h0);
+    axi.read(REG_CTRL, READ_EXPECT, 32'h0);
+    wait_axi();
+
+    // Back-to-back transfers with and without response backpressure
+    for (int pass = 0; pass < 2; pass++) begin
+      axi.bready_percent = pass == 0 ? 100 : 40;
+      axi.rready_percent = pass == 0 ? 100 : 40;
+      for (int count = 0; count < 12; count++) begin
+        axi.write(writable[count % 6], 32'(random64()), 4'(random64() | 1),
+                  order_t'(count % 3));
+        axi.read(writable[(count + 3) % 6]);
+      end
+      wait_axi();
+      foreach (writable[index])
+        axi.read(writable[index]);
+      wait_axi();
+    end
+    axi.bready_percent = 100;
+    axi.rready_percent = 100;
+
+    // A write and a read of one register in the same cycle
+    for (int count = 0; count < 4; count++) begin
+      logic [31:0] old_value;
+      logic [31:0] written;
+      old_value  = axi.model_value(REG_IMAGE_COUNT);
+      written = 32'(random64());
+      axi.write(REG_IMAGE_COUNT, written);
+      axi.read(REG_IMAGE_COUNT, READ_COLLECT);
+      wait_axi();
+      value = axi.results[$].data;
+      if (value !== old_value && value !== written)
+        fail($sformatf("AXI read during a write returned %08h, neither %08h nor %08h",
+                       value, old_value, written));
+      axi.read(REG_IMAGE_COUNT);
+      wait_axi();
+    end
+
+    // Heap, resident lines, then invalidate and see every line fetched again
+    program_heap(default_config());
+    for (int line = 0; line < 8; line++) begin
+      handles.push_back(make_handle(22'h51, 8'(60 + line), 2'(line % 4)));
+      samplers.push_back(line % 3 == 1);
+    end
+    make_resident(handles, samplers);
+    mark = cycle;
+    make_resident(handles, samplers);
+    if (l2.requests_since(mark) != 0)
+      fail("resident lines missed old_value the invalidation");
+    check_status_counters();
+    invalidate();
+    mark = cycle;
+    make_resident(handles, samplers);
+    foreach (handles[index])
+      if (l2.requests_for(address_of(handles[index], samplers[index]), mark) != 1)
+        fail($sformatf("line of handle %08h not fetched exactly once after the invalidation",
+                       handles[index]));
+    check_status_counters();
+
+    // Outstanding count and L2_PENDING while fills are held
+    l2.hold = 1;
+    for (int lane = 0; lane < 8; lane++)
+      lanes.push(lane, fresh_handle(lane % 4), 0);
+    step(40);
+    if (l2.owed_count() != 8)
+      fail($sformatf("%0d fills owed for 8 misses", l2.owed_count()));
+    check_status_counters();
+    l2.hold = 0;
+    l2.release_all();
+    drain();
+    check_status_counters();
+
+    // Texel beats across a core reset; configuration registers are kept.
+    texel.mode = BEATS_ALWAYS;
+    step(10);
+    apply_reset(1, 0, 3);
+    texel.mode = BEATS_SINGLE;
+    wait_lanes_ready();
+    texel.mode = BEATS_RANDOM;
+    check_config_registers();
+    check_status_counters();
+    make_resident(handles, samplers);
+    texel.mode = BEATS_OFF;
+    step(20);
+    texel.mode = BEATS_BURST;
+    step(100);
+  endtask
+
+  // ==========================================================================
+  // Test: directed cases
+  // ==========================================================================
+
+  // A full window with many landings per lane (R1)
+  task automatic case_r1_window_full();
+    l2.hold = 1;
+    for (int lane = 0; lane < 16; lane++)
+      for (int count = 0; count < 8; count++)
+        lanes.push(lane, fresh_handle(0), count % 2);
+    step(120);
+    while (l2.owed_count() != 0 || lanes.directed_left() != 0) begin
+      logic [39:0] address;
+      if (l2.owed.size() != 0)
+        void'(l2.release_address(l2.owed[random_below(l2.owed.size())].address));
+      step(1 + random_below(3));
+    end
+    l2.hold = 0;
+    drain();
+    check_credits("r1_window_full");
+  endtask
+
+  // Out-of-bounds handles between in-bounds handles of one bank (R3)
+  task automatic case_r3_out_of_bounds();
+    heap_config_t value;
+    value = heap_config;
+    lanes.push(0, fresh_handle(0), 0);
+    lanes.push(0, make_handle(22'h3F_FFFF, 8'h12, 2'd0), 0);
+    lanes.push(0, fresh_handle(0), 0);
+    lanes.push(1, credit_line[1], 0);
+    lanes.push(1, make_handle(22'h3F_FFFF, 8'h12, 2'd1), 1);
+    lanes.push(1, credit_line[1], 0);
+    lanes.push(2, make_handle(22'h3F_FFFF, 8'h13, 2'd2), 0);
+    lanes.push(2, fresh_handle(2), 1);
+    lanes.push(2, value.sampler_count, 1);
+    lanes.push(3, value.image_count - 1, 0);
+    lanes.push(3, value.image_count, 0);
+    lanes.push(3, value.sampler_count - 1, 1);
+    drain();
+    check_credits("r3_out_of_bounds");
+  endtask
+
+  // A fill of the lane's next line lands just after its delivered miss (R10).
+  task automatic case_r10_fill_after_miss();
+    for (int offset = 0; offset < 14; offset++) begin
+      logic [31:0] first;
+      logic [31:0] second;
+      longint      taken;
+      int          waited;
+      first  = fresh_handle(0);
+      second = fresh_handle(0);
+      l2.hold = 1;
+      lanes.push(1, second, 0);
+      waited = 0;
+      while (l2.requests_for(address_of(second, 0), 0) == 0) begin
+        step();
+        waited++;
+        if (waited > 40)
+          fail("r10_fill_after_miss: the first miss was never sent to L2");
+      end
+      lanes.push(0, first, 0);
+      lanes.push(0, second, 0);
+      taken = scoreboard.taken_count[0];
+      while (scoreboard.taken_count[0] == taken)
+        step();
+      step(offset);
+      void'(l2.release_address(address_of(second, 0)));
+      step(30);
+      l2.hold = 0;
+      l2.release_all();
+      drain();
+    end
+  endtask
+
+  // A lookup of a line meets the fill of that line.
+  task automatic case_lookup_meets_fill();
+    for (int offset = 0; offset < 14; offset++) begin
+      logic [31:0] handle;
+      longint      mark;
+      int          waited;
+      handle = fresh_handle(1);
+      mark   = cycle;
+      l2.hold = 1;
+      lanes.push(2, handle, offset % 2);
+      waited = 0;
+      while (l2.requests_for(address_of(handle, offset % 2), mark) == 0) begin
+        step();
+        waited++;
+        if (waited > 40)
+          fail("lookup_meets_fill: the miss was never sent to L2");
+      end
+      step(4);
+      if (offset < 7) begin
+        lanes.push(6, handle, offset % 2);
+        step(7 - offset);
+        void'(l2.release_address(address_of(handle, offset % 2)));
+      end else begin
+        void'(l2.release_address(address_of(handle, offset % 2)));
+        step(offset - 7);
+        lanes.push(6, handle, offset % 2);
+      end
+      l2.hold = 0;
+      drain();
+      if (l2.requests_for(address_of(handle, offset % 2), mark) != 1)
+        fail($sformatf("lookup_meets_fill: line of %08h requested %0d times", handle,
+                       l2.requests_for(address_of(handle, offset % 2), mark)));
+    end
+  endtask
+
+  // Two misses to one line: in one cycle and while the first is owed
+  task automatic case_two_misses();
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [31:0] handle;
+      longint      mark;
+      handle = fresh_handle(bank);
+      mark   = cycle;
+      l2.hold = 1;
+      lanes.push(0, handle, bank % 2);
+      lanes.push(5, handle, bank % 2);
+      step(12);
+      lanes.push(9, handle, bank % 2);
+      lanes.push(14, handle, bank % 2);
+      step(12);
+      l2.hold = 0;
+      l2.release_all();
+      drain();
+      if (l2.requests_for(address_of(handle, bank % 2), mark) != 1)
+        fail($sformatf("two_misses: line of %08h requested %0d times", handle,
+                       l2.requests_for(address_of(handle, bank % 2), mark)));
+    end
+  endtask
+
+  // Sixteen lanes at once on four lines, with even and uneven splits (R11)
+  task automatic case_r11_splits();
+    int splits [4][4];
+    splits = '{'{16, 0, 0, 0}, '{13, 1, 1, 1}, '{7, 3, 3, 3}, '{4, 4, 4, 4}};
+    foreach (splits[index]) begin
+      int lane;
+      drain();
+      step(4);
+      lane = 0;
+      for (int line = 0; line < 4; line++)
+        for (int count = 0; count < splits[index][line]; count++) begin
+          lanes.push(lane, credit_line[(line + index) % 4], 0);
+          lane++;
+        end
+      drain();
+      for (int other = 0; other < 16; other++)
+        if (scoreboard.last_latency[other] != HIT_LATENCY)
+          fail($sformatf("r11 split %0d/%0d/%0d/%0d: lane %0d answered after %0d cycles, not %0d",
+                         splits[index][0], splits[index][1], splits[index][2], splits[index][3],
+                         other, scoreboard.last_latency[other], HIT_LATENCY));
+    end
+  endtask
+
+  // Evictions: three image lines and two sampler lines on one set
+  task automatic case_evictions();
+    logic [31:0] image_lines [3];
+    logic [31:0] sampler_lines [2];
+    for (int index = 0; index < 3; index++)
+      image_lines[index] = fresh_handle(3, 77);
+    for (int index = 0; index < 2; index++)
+      sampler_lines[index] = fresh_handle(3, 77);
+    l2.latency_min = 2;
+    l2.latency_max = 30;
+    for (int round = 0; round < 6; round++) begin
+      for (int lane = 0; lane < 10; lane++) begin
+        if (lane % 2 == 0)
+          lanes.push(lane, image_lines[(lane + round) % 3], 0);
+        else
+          lanes.push(lane, sampler_lines[(lane + round) % 2], 1);
+      end
+      step(3);
+    end
+    drain();
+    quiet_l2();
+  endtask
+
+  // Four banks answer one lane in one cycle.
+  task automatic case_four_broadcasts();
+    for (int round = 0; round < 4; round++) begin
+      l2.hold = 1;
+      for (int bank = 0; bank < 4; bank++)
+        lanes.push(4 + round, fresh_handle(bank), round % 2);
+      step(30);
+      l2.hold = 0;
+      l2.release_all();
+      drain();
+    end
+  endtask
+
+  task automatic test_directed();
+    bring_up(default_config());
+    texel.mode = BEATS_SINGLE;
+    quiet_l2();
+    prepare_credit_lines();
+    case_r11_splits();
+    case_r3_out_of_bounds();
+    case_r10_fill_after_miss();
+    case_lookup_meets_fill();
+    case_two_misses();
+    case_evictions();
+    case_four_broadcasts();
+    case_r1_window_full();
+  endtask
+
+  // ==========================================================================
+  // Run selection and watchdog
+  // ==========================================================================
+
+  string  test_name;
+  int     seed;
+  longint watchdog_cycles;
+
+  initial begin
+    test_name = "workload";
+    seed      = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(longint'(seed) * 64'h1_0000_0001 + 64'd7);
+    memory_seed = mix64(64'(seed) ^ 64'hD1F0_0000);
+    watchdog_cycles = 60000;
+  end
+
+  always @(negedge clk)
+    if (cycle > watchdog_cycles)
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+
+  initial begin
+    step(1);
+    case (test_name)
+      "workload":  test_workload();
+      "latency":   test_latency();
+      "random":    test_random(seed);
+      "resets":    test_resets();
+      "texel_axi": test_texel_axi();
+      "directed":  test_directed();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
