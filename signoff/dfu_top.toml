@@ -1,0 +1,2 @@
+include = "signoff/dfu_top.limits.toml"
+design = "design.json"
