@@ -214,6 +214,12 @@ A request is taken at each edge at which ``lane_req_valid`` and
 request until it is taken, because ``lane_req_ready`` does not depend on the
 inputs. Each lane takes at most one request per cycle.
 
+A request is outstanding from the edge that takes it to the edge that takes its
+descriptor. A lane has at most 10 requests outstanding, and its
+``lane_req_ready`` is low while it has 10. Outside resets and tag sweeps,
+``lane_req_ready`` is high while the lane has none. Between these bounds it
+also depends on the bank credits, which the ports do not show.
+
 The handle is decoded as shown in the table below.
 
 ===========  ==============  ======================================================
@@ -408,9 +414,11 @@ The rules of the L2 interface are listed below.
   after any delay.
 * A fill is taken at each edge at which ``l2_fill_valid`` and ``l2_fill_ready``
   are both high. The DFU does not rely on L2 holding an offered fill.
-* ``l2_fill_ready`` is low while the 64 staging entries are full and while the
-  top's core logic is in reset. A full staging is a normal state, because up to
-  96 misses can be outstanding.
+* ``l2_fill_ready`` is high exactly when the top's core logic is out of reset
+  and at least one of the 64 staging entries is free. A full staging is a
+  normal state, because up to 96 misses can be outstanding.
+* After a core reset, fills are taken and dropped until every fill owed from
+  before the reset has arrived, and no request is issued before then.
 * Fills still owed at a core or configuration reset alone must still be
   delivered. They are taken and dropped (section 9).
 * At a reset of both domains together, L2 must discard every fill still owed,
@@ -429,17 +437,23 @@ AXI clock, so every ``cfg_clk`` rising edge coincides with an AXI clock rising
 edge. The AXI4-Lite inputs are sampled and the outputs change only at
 ``cfg_clk`` rising edges.
 
+The gate is also open in every cycle in which ``cfg_rst_n`` is low, so a
+configuration reset reaches the registers at the first ``clk`` edge at which it
+is sampled low, whichever phase it falls on. While ``cfg_rst_n`` is low,
+``cfg_clk`` therefore runs at the ``clk`` rate, the AXI4-Lite inputs are
+ignored and the outputs go to their reset values.
+
 7.2 Transfers
 -------------
 
 The port takes one write and one read at a time, and they proceed
 independently. AW and W can arrive in either order or together. A write is
-performed once both have been taken, and its response follows at a later
-``cfg_clk`` edge. ``axi_awready`` and ``axi_wready`` stay low from the
-acceptance of their channel until the write response has been taken.
-``axi_arready`` stays low from the acceptance of a read address until its data
-has been taken. Responses are registered and hold until taken. Both responses
-are always OKAY.
+performed at the first ``cfg_clk`` edge after both have been taken, and
+``axi_bvalid`` rises at that edge. ``axi_awready`` and ``axi_wready`` stay low
+from the acceptance of their channel until the write response has been taken.
+A read captures the register's value at the edge that takes its address, and
+``axi_rvalid`` rises at that edge. ``axi_arready`` stays low while
+``axi_rvalid`` is high. Responses hold until taken, and both are always OKAY.
 
 Address bits [1:0] are ignored. An unmapped address reads as 0 and ignores
 writes. Byte strobes are honoured for every writable register, and a byte whose
@@ -477,15 +491,21 @@ Offset   Name                Access  Reset  Contents
 
 Unused bits of every register read 0. The fields behave as follows.
 
-* Writing 1 to CTRL.INVALIDATE starts a sweep that marks every line of every
-  bank invalid. The bit reads 1 until the sweep has ended and then clears
-  itself. Writing 0 has no effect.
-* STATUS.INIT_BUSY is 1 while a tag sweep runs after a reset or an
-  invalidation. STATUS.L2_PENDING is 1 while L2_OUTSTANDING is not 0.
-  STATUS.STAGING_FULL is 1 while the fill staging is full.
+* Writing 1 to CTRL.INVALIDATE, with ``axi_wstrb[0]`` high, starts a sweep
+  that marks every line of every bank invalid. Writing 0 has no effect. The bit
+  reads as STATUS.INIT_BUSY, so it reads 1 from the write response until the
+  sweep has ended.
+* STATUS.INIT_BUSY is 1 while the top's core logic is in reset and for 258
+  core cycles after it leaves reset or after an invalidation starts, which
+  covers the banks' 256-set sweep. STATUS.L2_PENDING is 1 while
+  L2_OUTSTANDING is not 0. STATUS.STAGING_FULL is 1 while the 64 staging
+  entries are full.
 * L2_REQUEST_COUNT and L2_FILL_COUNT are cleared by a core reset. Fills dropped
   after a reset are not counted in L2_FILL_COUNT.
 * L2_OUTSTANDING is cleared only by a reset of both domains together.
+* The three counters follow the L2 handshakes two core cycles late. A read
+  sees every handshake made at least two core cycles before its address is
+  taken.
 * In revision B, STAGING_OVERFLOW bit 0 is set when ``l2_fill_valid`` is high
   while the staging is full, and writing 1 to it clears it.
 
@@ -519,10 +539,9 @@ After power-up ``texel_out_valid`` is defined two edges after
 Both reset inputs are sampled by ``clk``. The top registers the AND of
 ``rst_n`` and ``cfg_rst_n`` once and the slices register it once more, so the
 top's core logic is in reset from the cycle after the first sampling edge and
-the slices from one cycle later. The configuration registers sample
-``cfg_rst_n`` at ``cfg_clk`` edges. A configuration reset must therefore hold
-``cfg_rst_n`` low across at least one ``cfg_clk`` rising edge. The outcome of
-each kind of reset is given below.
+the slices from one cycle later. The configuration registers take
+``cfg_rst_n`` at the same ``clk`` edge (section 7.1). The outcome of each kind
+of reset is given below.
 
 ====================  ============================================================
 Reset                 Outcome
@@ -553,8 +572,8 @@ Signal                 Behaviour
 ``l2_fill_ready``      Low from cycle t+1 while the reset lasts
 ``lane_req_ready``     Low from cycle t+2 while the reset lasts, and through the
                        tag sweep that follows
-``l2_req_valid``       Low from cycle t+3 at the latest, while the reset lasts.
-                       A request taken before it falls is issued, counted in
+``l2_req_valid``       Low from cycle t+2 while the reset lasts. A request taken
+                       at edge t+1 or earlier is issued, counted in
                        L2_OUTSTANDING and owed a fill.
 ``lane_desc_valid``    Low from cycle t+3 at the latest, and then until the
                        lane's next descriptor. A descriptor taken before it
@@ -573,11 +592,13 @@ in which ``lane_req_ready`` is high is taken and answered normally.
 stale fills are still owed.
 
 A reset of the configuration domain holds ``axi_awready``, ``axi_wready``,
-``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low from the first
-``cfg_clk`` edge at which ``cfg_rst_n`` is sampled low. An access may be
-offered at the first ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled high and
-is taken and answered normally. A transfer in progress when the reset arrives is
-abandoned.
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low from cycle t+1, where
+edge t is the first ``clk`` edge at which ``cfg_rst_n`` is sampled low, whatever
+the phase of ``cfg_clken``. A transfer taken at edge t or still in progress is
+abandoned. The ready outputs rise at the
+first ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled high, so an access
+offered from then on is taken at the next ``cfg_clk`` edge and answered
+normally. A core reset alone leaves the AXI4-Lite port working.
 
 10 Cycle behaviour
 ==================
@@ -636,10 +657,10 @@ Several banks broadcast to one lane              Up to four broadcasts in one cy
 Fill offered while the staging is full           l2_fill_ready is low and the fill waits in L2.
 Staged fills for several banks                   The order in which staged fills reach their banks is
                                                  free.
-AXI write and read in one cycle                  They proceed independently. A read of the register
-                                                 being written returns the old or the new value. A
-                                                 read taken after the write response returns the new
-                                                 value.
+AXI write and read in one cycle                  They proceed independently. A read returns the value
+                                                 before the edge that takes its address, so a read
+                                                 taken at the edge that performs a write to its
+                                                 register returns the old value.
 Heap register write with requests outstanding    Software must not do this. Each later descriptor may
                                                  come from the old or the new heap, lines cached
                                                  before stay cached, and no request is lost or

@@ -229,21 +229,28 @@ Its slot belongs to no bank, so no broadcast can fill it.
 7 Top
 =====
 
-The top grants the four banks' miss requests round robin onto ``l2_req_*`` and
-forms the 40-bit line address from the heap base registers. An image
+Each bank hands its miss to a register of its own in the top, so no
+combinational path runs from one slice through the arbiter into another. The
+top grants these registers round robin, registers the grant ahead of the
+37-bit address sum, and drives ``l2_req_*`` from a register. It forms the
+40-bit line address from the heap base registers. An image
 descriptor is one 16-byte line and a sampler descriptor is half a line.
 ``l2_req_id`` carries the bank, the window entry and the half, and the fill
 returns it.
 
-The top counts the L2 requests outstanding. Only the two resets asserted
-together clear this counter. After a core reset, fills are taken and dropped
+The top counts the L2 requests outstanding. The handshakes are registered
+before they reach the counter, so the count follows them two cycles late. Only
+the two resets asserted together clear this counter. After a core reset, fills are taken and dropped
 until the count reaches zero, and no new miss is issued before then, so a
 stale fill can never be taken for a new request however close two resets are.
 
 Fills are staged in 64 entries held in two ``fakeregfile_64x64`` macros side by
 side, with the write port toward L2 and the read port toward the slices. The
-8-bit fill identifiers are kept in flip-flops. An entry is freed when its slice
-takes the fill. The top moves a sampler's half to bits [63:0] before the slice
+8-bit fill identifiers are kept in flip-flops. Each bank takes its fills in
+rounds. A round holds every fill staged for the bank when it starts, taken
+lowest entry first, and a fill that arrives meanwhile waits for the next round,
+so none waits longer than two rounds. A bank is offered a fill only while its
+fill register is free, and the entry is freed when the fill is read out. The top moves a sampler's half to bits [63:0] before the slice
 sees it. ``l2_fill_ready`` is low whenever the staging cannot take a fill, and
 depends only on registered state.
 
@@ -265,7 +272,11 @@ through a core reset with its two-cycle latency.
 Both resets are active low and synchronous, and every register has a
 synchronous reset or none. The top registers ``rst_n & cfg_rst_n`` once and
 drives its core logic and the slices from that register. Each slice registers
-it once more. Every ready output is low from the first cycle in which the logic
+it once more. The configuration registers take ``cfg_rst_n`` directly, and the
+``cfg_clk`` gate is held open while it is low, so a configuration reset reaches
+them at the first ``clk`` edge whichever phase it falls on. The banks report no
+sweep state to the top, so the top times the sweep itself, 258 cycles from the
+same reset and invalidate pulse, for STATUS.INIT_BUSY. Every ready output is low from the first cycle in which the logic
 behind it is in reset, and every clock-gate enable includes its domain's reset
 so the reset reaches registers behind a closed gate.
 
@@ -300,8 +311,11 @@ enabled by ``cfg_clken``. The SoC clock controller raises ``cfg_clken`` in every
 second core cycle, in the cycle that ends at a rising edge of its AXI clock, so
 ``cfg_clk`` has a 1,880 ps period and each of its rising edges is an AXI clock
 edge. The constraints define ``cfg_clk`` as a clock generated on the gate
-output and divided by 2. The two clocks are synchronous and there is no
-asynchronous clock. In the ``shift`` mode ``clk`` runs at 10 ns.
+output and divided by 2. The gate is also held open while ``cfg_rst_n`` is
+low, so ``cfg_clk`` runs at the ``clk`` rate during a configuration reset. The
+configuration registers then load constants, so no data path needs the faster
+clock. The two clocks are
+synchronous and there is no asynchronous clock. In the ``shift`` mode ``clk`` runs at 10 ns.
 
 Clock uncertainty is 30 ps for setup and 8 ps for hold. Timing uses 5 % on-chip
 variation, and a 10 % derate on the SRAM macros, which have a typical view only.
