@@ -54,18 +54,19 @@ R5     A one-bit reset epoch returns to its    Serious   An outstanding-request 
 
 R6     The plan gave 5,100 um2 for 26,000      Serious   The specification carries the         ``make synth-slice`` cell count and area
        cells, which left 0.09 um2 for each               bottom-up figures (about 33,000       against the specification. Utilization
-       cell that is not a flip-flop. The                 cells and 6,500 um2 per slice, a      in the floorplan check (``make
-       four-way write selection of the return            core near 190 x 127 um, a die near    floorplan-check``).
+       cell that is not a flip-flop. The                 cells and 6,500 um2 per slice, a      in the slice floorplan check (``make
+       four-way write selection of the return            core near 190 x 127 um, a die near    floorplan-check-slice``).
        buffer alone needs about 10,000 cells.            392 x 300 um), and the floorplan is
                                                          sized from the first synthesis.
 
 R7     A fill staging macro stands 28 um tall  Serious   A north band of about 34 um.          Macro legality of the top floorplan in
-       with its pins on a vertical edge, so a                                                  ``signoff --early`` and in the placed
-       20 um north band cannot hold it.                                                        floorplan check.
+       with its pins on a vertical edge, so a                                                  ``signoff --early`` on the placed top,
+       20 um north band cannot hold it.                                                        and in the top floorplan check (``make
+                                                                                               floorplan-check-top``).
 
-R8     The 513 texel output pins cannot fit    Serious   The texel pins are spread on M7 over  Pin sides of the top in the floorplan
-       in 12 um of the south edge on any one             about 70 um of the north and south    check, and the top's global-route
-       layer beside the south slices' own                edges, centred on the spine.          overflow report.
+R8     The 513 texel output pins cannot fit    Serious   The texel pins are spread on M7 over  Pin sides in the top floorplan check
+       in 12 um of the south edge on any one             about 70 um of the north and south    (``make floorplan-check-top``), and the
+       layer beside the south slices' own                edges, centred on the spine.          top's global-route overflow report.
        pins.
 
 R9     Two credits sustain one request per     Serious   A register added in the loop raises   ``+test=workload``
