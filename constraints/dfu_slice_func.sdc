@@ -8,6 +8,12 @@
 # ----------------------------------------------------------------------------
 
 create_clock -name clk -period 940 [get_ports clk]
+
+# The functional mode holds scan_en low, so every scan flop takes D and
+# every clock gate follows its enable. Shift paths are timed in the shift
+# mode at 10 ns.
+set_case_analysis 0 [get_ports scan_en]
+
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

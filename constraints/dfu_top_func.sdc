@@ -16,6 +16,11 @@ set cfg_gate [get_cells -filter "ref_name =~ ICG*" u_cfg_clock_gate*]
 create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 2 \
   [get_pins -of_objects $cfg_gate -filter "direction == output"]
 
+# The functional mode holds scan_en low, so every scan flop takes D and
+# every clock gate follows its enable. Shift paths are timed in the shift
+# mode at 10 ns.
+set_case_analysis 0 [get_ports scan_en]
+
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -1,0 +1,177 @@
+# ============================================================================
+# floorplan.tcl : dfu_slice outline, SRAM cluster, pins and power grid
+# ============================================================================
+
+set block [ord::get_db_block]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Die sides snap to 2.16 um (rows and M4 tracks) and 0.432 um (sites and M5
+# tracks), so mirrored copies at the top keep their pins on tracks.
+set counts [cell_counts]
+if {[llength $fixed_outline]} {
+  lassign $fixed_outline die_width die_height
+} else {
+  set filled [expr {[dict get $counts cell_area] + [dict get $counts macro_area]}]
+  set core_height [expr {sqrt($filled / $start_utilization / $aspect_ratio)}]
+  set die_height [snap [expr {$core_height + 2 * $core_margin}] 2.16]
+  set die_width [snap [expr {$aspect_ratio * $die_height}] 0.432]
+}
+set core [list $core_margin $core_margin \
+  [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+lassign $core core_left core_bottom core_right core_top
+puts [format "slice outline %.3f x %.3f um" $die_width $die_height]
+
+# ----------------------------------------------------------------------------
+# SRAM cluster
+# ----------------------------------------------------------------------------
+
+# The six SRAMs stand against the north edge in four columns, pin edges
+# facing across two channels: image data ways 0 and 1 across the first,
+# sampler data and tags across the second. The cluster ends short of the
+# spine edge so that the window and pick fit between it and the spine.
+set way_data [macros_of fakeram_256x128]
+set sampler_data [macros_of fakeram_256x64]
+set sampler_tag {}
+set way_tags {}
+foreach tag [macros_of fakeram7_256x32] {
+  if {[string match *sampler* [$tag getName]]} {
+    lappend sampler_tag $tag
+  } else {
+    lappend way_tags $tag
+  }
+}
+if {[llength $way_data] != 2 || [llength $sampler_data] != 1 || [llength $sampler_tag] != 1 || [llength $way_tags] != 2} {
+  error "the slice needs two image data, one sampler data, one sampler tag and two image tag SRAMs"
+}
+
+proc macro_width {inst} {
+  return [expr {double([[$inst getMaster] getWidth]) / $::micron}]
+}
+proc macro_height {inst} {
+  return [expr {double([[$inst getMaster] getHeight]) / $::micron}]
+}
+
+# Columns from west to east: {macros from north to south, orientation, width}
+lassign $channel_width data_channel tag_channel
+set columns [list \
+  [list [lrange $way_data 0 0] MY] $data_channel \
+  [list [lrange $way_data 1 1] R0] [expr {2 * $macro_halo}] \
+  [list [concat $sampler_data $sampler_tag] MY] $tag_channel \
+  [list $way_tags R0]]
+
+set cluster_width 0.0
+foreach {column gap} [concat $columns 0] {
+  set widest 0.0
+  foreach inst [lindex $column 0] {
+    set widest [expr {max($widest, [macro_width $inst])}]
+  }
+  set cluster_width [expr {$cluster_width + $widest + $gap}]
+}
+set cluster_east [snap [expr {$core_left + 0.78 * ($core_right - $core_left)}] 0.054]
+set x [expr {$cluster_east - $cluster_width}]
+
+foreach {column gap} [concat $columns 0] {
+  lassign $column insts orientation
+  set widest 0.0
+  foreach inst $insts {
+    set widest [expr {max($widest, [macro_width $inst])}]
+  }
+  set y $core_top
+  foreach inst $insts {
+    set y [expr {$y - [macro_height $inst]}]
+    # Pin edges line up on the channel side of the column
+    if {$orientation eq "MY"} {
+      set left [expr {$x + $widest - [macro_width $inst]}]
+    } else {
+      set left $x
+    }
+    place_macro -macro_name [$inst getName] -location [list $left $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+  }
+  set x [expr {$x + $widest + $gap}]
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+# Rows are cut around each macro by the halo, which is its placement keep-out
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set height [expr {$die_height}]
+set width [expr {$die_width}]
+
+# Lanes on the west edge, lane 0 to the north, each lane's ports together
+set lane_ports {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend lane_ports lane_req_valid\[$lane\] lane_req_ready\[$lane\] lane_req_sampler\[$lane\]
+  for {set bit [expr {32 * $lane}]} {$bit < 32 * $lane + 32} {incr bit} {
+    lappend lane_ports lane_req_handle\[$bit\]
+  }
+  lappend lane_ports lane_desc_valid\[$lane\] lane_desc_ready\[$lane\]
+  for {set bit [expr {160 * $lane}]} {$bit < 160 * $lane + 160} {incr bit} {
+    lappend lane_ports lane_desc_data\[$bit\]
+  }
+}
+place_port_group [lreverse $lane_ports] west 1.0 [expr {$height - 1.0}] M4
+
+# East edge: own buses near the south-east corner, the horizontal
+# neighbour's above them, misses, fills and configuration in the north half
+place_port_group [port_bits req_out_* bcast_out* credit_out*] east 1.0 [expr {0.25 * $height}] M4
+place_port_group [port_bits req_in_h_* bcast_in_h* credit_in_h*] east [expr {0.26 * $height}] [expr {0.50 * $height}] M4
+place_port_group [port_bits miss_* fill_* cfg_*] east [expr {0.52 * $height}] [expr {$height - 1.0}] M4
+
+# South edge: the vertical neighbour's buses, the diagonal neighbour's near
+# the corner, and clock, reset, scan and index at the corner itself
+place_port_group [port_bits req_in_v_* bcast_in_v* credit_in_v*] south [expr {0.10 * $width}] [expr {0.55 * $width}] M5
+place_port_group [port_bits req_in_d_* bcast_in_d* credit_in_d*] south [expr {0.58 * $width}] [expr {0.90 * $width}] M5
+place_port_group [concat [port_bits slice_index* scan_* rst_n] clk] south [expr {0.92 * $width}] [expr {$width - 1.0}] M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Rails on M1 and M2, straps on M5 that are also the slice's supply pins;
+# the SRAMs' M4 supply bars join the M5 straps that cross them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name slice -voltage_domains CORE -pins M5
+add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid slice -layers {M1 M2}
+add_pdn_connect -grid slice -layers {M2 M5}
+
+define_pdn_grid -name sram -macro -cells $macros -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen

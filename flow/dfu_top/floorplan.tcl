@@ -1,0 +1,188 @@
+# ============================================================================
+# floorplan.tcl : dfu_top slices, spine, north band, pins and mesh
+# ============================================================================
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set micron [$tech getDbUnitsPerMicron]
+
+proc um {dbu} {
+  return [expr {double($dbu) / $::micron}]
+}
+
+# The largest value at or below 'value' that lies 'offset' past a multiple
+# of 'pitch'
+proc align_down {value pitch offset} {
+  return [expr {floor(($value - $offset) / $pitch + 1e-6) * $pitch + $offset}]
+}
+
+# ----------------------------------------------------------------------------
+# Slices and outline
+# ----------------------------------------------------------------------------
+
+# Each slice is found by the index tied to its pins. Slice 0 is north-west,
+# 1 south-west, 2 north-east and 3 south-east, each mirrored so that its
+# spine and channel edges face its neighbours and the four clock pins meet
+# at the centre.
+set slices [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dfu_slice"} {
+    set index [expr {2 * [tie_value [$inst findITerm {slice_index[1]}]] \
+      + [tie_value [$inst findITerm {slice_index[0]}]]}]
+    dict set slices $index $inst
+  }
+}
+if {[lsort [dict keys $slices]] ne {0 1 2 3}} {
+  error "dfu_top needs four slices tied to indices 0 to 3"
+}
+set slice_master [[ord::get_db] findMaster dfu_slice]
+set slice_width [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+
+# Slice pins sit on the slice's M4 and M5 tracks (0.012 past a multiple of
+# 0.048 um). A mirrored copy keeps them on the top's tracks only if its
+# origin lies 0.024 past a multiple, an upright one at a multiple, so the
+# spine and channel are trimmed below 12 um to get there.
+set west_x  $die_margin
+set south_y [align_down [expr {$die_margin + 0.024}] 0.048 0.024]
+set east_x  [align_down [expr {$west_x + $slice_width + $channel_width}] 0.048 0.024]
+set north_y [align_down [expr {$south_y + $slice_height + $channel_width}] 0.048 0.0]
+set spine_width   [expr {$east_x - $west_x - $slice_width}]
+set channel_height [expr {$north_y - $south_y - $slice_height}]
+
+set die_width [expr {$east_x + $slice_width + $die_margin}]
+set die_height [expr {$north_y + $slice_height + $north_band_height}]
+set die_width [expr {ceil($die_width / 0.432) * 0.432}]
+set die_height [expr {ceil($die_height / 0.54) * 0.54}]
+set core_margin 0.540
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -site $site_name \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "top outline %.3f x %.3f um, spine %.3f um, channel %.3f um" \
+  $die_width $die_height $spine_width $channel_height]
+
+set placement [dict create \
+  0 [list $west_x $north_y R0] \
+  1 [list $west_x $south_y MX] \
+  2 [list $east_x $north_y MY] \
+  3 [list $east_x $south_y R180]]
+dict for {index inst} $slices {
+  lassign [dict get $placement $index] x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+set spine_centre [expr {$west_x + $slice_width + $spine_width / 2}]
+set band_bottom [expr {$north_y + $slice_height}]
+
+# ----------------------------------------------------------------------------
+# Staging macros in the north band
+# ----------------------------------------------------------------------------
+
+# The two staging macros stand against the north edge either side of the
+# spine, pin edges facing each other across a channel that holds the
+# staging logic between the L2 pins and the slices' fill ports.
+set staging {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend staging $inst
+  }
+}
+set staging [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $staging]
+if {[llength $staging] != 2} {
+  error "dfu_top needs two staging macros"
+}
+set staging_channel 10.044
+set macro_width [um [[[lindex $staging 0] getMaster] getWidth]]
+set macro_height [um [[[lindex $staging 0] getMaster] getHeight]]
+set macro_y [expr {$die_height - $core_margin - $macro_height}]
+set left_x [expr {$spine_centre - $staging_channel / 2 - $macro_width}]
+set right_x [expr {$spine_centre + $staging_channel / 2}]
+place_macro -macro_name [[lindex $staging 0] getName] -location [list $left_x $macro_y] -orientation MY
+place_macro -macro_name [[lindex $staging 1] getName] -location [list $right_x $macro_y] -orientation R0
+foreach inst $staging {
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Lane pins face the slice pin that each one feeds, on the same M4 track
+# of the west or east edge
+foreach bterm [$block getBTerms] {
+  if {![string match lane_* [$bterm getName]]} {
+    continue
+  }
+  set slice_pin {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "dfu_slice"} {
+      set slice_pin $iterm
+    }
+  }
+  if {$slice_pin eq ""} {
+    error "[$bterm getName] reaches no slice pin directly"
+  }
+  set box [$slice_pin getBBox]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[um [$box xMin]] < $spine_centre} {
+    set x 0
+  } else {
+    set x $die_width
+  }
+  place_pin -pin_name [$bterm getName] -layer M4 -location [list $x $y] \
+    -pin_size {0.240 0.024} -force_to_die_boundary
+}
+
+# Texel bus on M7 over the middle of the north and south edges
+set texel_low [expr {$spine_centre - $texel_pin_span / 2}]
+set texel_high [expr {$spine_centre + $texel_pin_span / 2}]
+place_port_group [port_bits texel_in_*] north $texel_low $texel_high M7
+place_port_group [port_bits texel_out_*] south $texel_low $texel_high M7
+
+# North edge on M5: configuration, resets and scan to the west of the
+# staging macros, the clock over the spine, L2 to the east
+set west_end [expr {$left_x - 2.0}]
+set east_start [expr {$right_x + $macro_width + 2.0}]
+place_port_group [port_bits scan_* axi_* cfg_* rst_n] north 2.0 $west_end M5
+place_port_group [list clk] north [expr {$spine_centre - 0.5}] [expr {$spine_centre + 0.5}] M5
+place_port_group [port_bits l2_*] north $east_start [expr {$die_width - 2.0}] M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Rails and M5 straps feed the top's own rows. The M8 and M9 mesh covers
+# the die and reaches the slices' M5 straps through via stacks, so M6 and
+# M7 stay free for the wires that cross the slices. Cut pitches keep the
+# upper vias apart as the kit's rules want.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name slices -macro -cells dfu_slice -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+
+define_pdn_grid -name staging -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid staging -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,123 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan and placement of both levels
+# ============================================================================
+
+# Threads of one openroad run (yosys and abc run on one). At most two
+# openroad stages can run side by side under make -j, one of each level,
+# so the flow never takes more than twice this.
+FLOW_THREADS ?= 3
+
+FLOW_RTL    := $(wildcard rtl/*.v)
+FLOW_COMMON := flow/lib/platform.tcl flow/lib/common.tcl
+
+# $(call flow_yosys,LEVEL,STEP,SCRIPT) and $(call flow_openroad,LEVEL,STEP,SCRIPT)
+flow_env      = LEVEL=$(1) OUT=build/$(1) /usr/bin/time -f "%e" -o build/$(1)/reports/$(2).seconds
+flow_yosys    = $(flow_env) env TMPDIR=/tmp yosys -q -l build/$(1)/logs/$(2).log -c $(3) >/dev/null
+flow_openroad = $(flow_env) openroad -no_init -threads $(FLOW_THREADS) \
+                  -log build/$(1)/logs/$(2).log -exit $(3) >/dev/null
+
+# A stage reruns when the content of its inputs changes, never for a date.
+# Each stamp holds the hashes of the stage's inputs and is rewritten only
+# when they differ.
+define flow_stamp
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@sha256sum $(filter-out flow-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth-slice floorplan-slice global-place-slice place-slice \
+        synth-top floorplan-top place-top \
+        floorplan-check floorplan-check-slice floorplan-check-top ci-flow flow-clean
+flow-force:
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+synth-slice:        build/dfu_slice/1_synth.v
+floorplan-slice:    build/dfu_slice/2_floorplan.odb build/dfu_slice/dfu_slice.lef
+global-place-slice: build/dfu_slice/3_1_global_place.odb
+place-slice:        build/dfu_slice/3_place.odb build/dfu_slice/dfu_slice.lib
+synth-top:          build/dfu_top/1_synth.v
+floorplan-top:      build/dfu_top/2_floorplan.odb
+place-top:          build/dfu_top/3_place.odb
+
+floorplan-check: floorplan-check-slice floorplan-check-top
+
+floorplan-check-slice: build/dfu_slice/3_place.odb
+	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=$< openroad -no_init -exit flow/check_floorplan.tcl
+
+floorplan-check-top: build/dfu_top/3_place.odb
+	LEVEL=dfu_top OUT=build/dfu_top PLACED=$< openroad -no_init -exit flow/check_floorplan.tcl
+
+# What CI runs: the slice through global placement, then its constraints,
+# floorplan, scan flops and supplies checked on that database
+ci-flow: build/dfu_slice/3_1_global_place.odb
+	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=$< MODE=func openroad -no_init -exit flow/check_constraints.tcl
+	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=$< MODE=shift openroad -no_init -exit flow/check_constraints.tcl
+	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=$< openroad -no_init -exit flow/check_floorplan.tcl
+
+flow-clean:
+	rm -rf build/dfu_slice build/dfu_top
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+build/%/1_synth.stamp: $(FLOW_RTL) flow/synth.tcl flow/lib/platform.tcl flow/%/setup.tcl flow-force
+	$(flow_stamp)
+
+build/%/1_synth.v: build/%/1_synth.stamp
+	$(call flow_yosys,$*,1_synth,flow/synth.tcl)
+
+# ----------------------------------------------------------------------------
+# Floorplan, and the slice's abstract for the top
+# ----------------------------------------------------------------------------
+
+build/%/2_floorplan.stamp: build/%/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) \
+    flow/lib/scan.tcl flow/lib/pins.tcl flow/%/setup.tcl flow/%/floorplan.tcl \
+    constraints/%_func.sdc flow-force
+	$(flow_stamp)
+
+build/dfu_top/2_floorplan.stamp: build/dfu_slice/dfu_slice.lef
+
+build/%/2_floorplan.odb: build/%/2_floorplan.stamp
+	$(call flow_openroad,$*,2_floorplan,flow/floorplan.tcl)
+
+build/dfu_slice/abstract.stamp: build/dfu_slice/2_floorplan.odb flow/abstract.tcl flow-force
+	$(flow_stamp)
+
+build/dfu_slice/dfu_slice.lef: build/dfu_slice/abstract.stamp
+	$(call flow_openroad,dfu_slice,abstract,flow/abstract.tcl)
+
+# ----------------------------------------------------------------------------
+# Placement, and the slice's timing view for the top
+# ----------------------------------------------------------------------------
+
+build/%/3_1_global_place.stamp: build/%/2_floorplan.odb flow/global_place.tcl $(FLOW_COMMON) \
+    flow/%/setup.tcl constraints/%_func.sdc flow-force
+	$(flow_stamp)
+
+build/dfu_top/3_1_global_place.stamp: build/dfu_slice/dfu_slice.lib
+
+build/%/3_1_global_place.odb: build/%/3_1_global_place.stamp
+	$(call flow_openroad,$*,3_1_global_place,flow/global_place.tcl)
+
+build/%/3_place.stamp: build/%/3_1_global_place.odb flow/place.tcl $(FLOW_COMMON) \
+    flow/%/setup.tcl constraints/%_func.sdc flow-force
+	$(flow_stamp)
+
+build/%/3_place.odb: build/%/3_place.stamp
+	$(call flow_openroad,$*,3_place,flow/place.tcl)
+
+build/dfu_slice/view.stamp: build/dfu_slice/3_place.odb flow/timing_view.tcl \
+    constraints/dfu_slice_func.sdc flow-force
+	$(flow_stamp)
+
+build/dfu_slice/dfu_slice.lib: build/dfu_slice/view.stamp
+	$(call flow_openroad,dfu_slice,timing_view,flow/timing_view.tcl)
+
+# Stage outputs are kept when a later stage fails
+.PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/3_1_global_place.odb \
+           build/%/3_place.odb build/%/1_synth.stamp build/%/2_floorplan.stamp \
+           build/%/3_1_global_place.stamp build/%/3_place.stamp

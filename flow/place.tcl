@@ -1,0 +1,36 @@
+# ============================================================================
+# place.tcl : repair and legalization after global placement
+# ============================================================================
+
+source [file dirname [file normalize [info script]]]/lib/common.tcl
+
+load_stage $out/3_1_global_place.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical and timing repair
+# ----------------------------------------------------------------------------
+
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+# Repair buffers join the supplies here
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_cells $out/reports/3_place_cells.txt
+report_timing_summary $out/reports/3_place_timing.txt
+save_stage 3_place
