@@ -91,13 +91,46 @@ module dfu_miss_arbiter (
     end
   end
 
-  assign take = grant_any && issue_enable && (!l2_req_valid || l2_req_ready);
-
   always @(posedge clk) begin
     if (!rst_n) begin
       last_bank <= 2'd0;
     end else if (take) begin
       last_bank <= grant_bank;
+    end
+  end
+
+  // ==========================================================================
+  // Granted miss
+  // ==========================================================================
+
+  // The grant is registered before the address sum, so neither the grant
+  // nor l2_req_ready sits in front of the 37-bit adder.
+  reg         granted;
+  reg  [1:0]  granted_bank;
+  reg         granted_sampler;
+  reg  [29:0] granted_line;
+  reg  [4:0]  granted_entry;
+  wire        issue;
+
+  assign issue = granted && issue_enable && (!l2_req_valid || l2_req_ready);
+  assign take  = grant_any && (!granted || issue);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= 1'b0;
+    end else if (take) begin
+      granted <= 1'b1;
+    end else if (issue) begin
+      granted <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take) begin
+      granted_bank    <= grant_bank;
+      granted_sampler <= held_sampler[grant_bank];
+      granted_line    <= {held_tag[grant_bank], held_set[grant_bank]};
+      granted_entry   <= held_entry[grant_bank];
     end
   end
 
@@ -108,16 +141,14 @@ module dfu_miss_arbiter (
   // Both bases are at least 8-byte aligned, so the sum is formed in units of
   // 8 bytes and its lowest bit is the sampler half.
   wire [31:0] handle;
-  wire        sampler;
   wire [36:0] base;
   wire [36:0] offset;
   wire [36:0] address;
   reg  [35:0] line_address;
 
-  assign handle  = {held_tag[grant_bank], held_set[grant_bank], grant_bank};
-  assign sampler = held_sampler[grant_bank];
-  assign base    = sampler ? sampler_base : {image_base, 1'b0};
-  assign offset  = sampler ? {5'd0, handle} : {4'd0, handle, 1'b0};
+  assign handle  = {granted_line, granted_bank};
+  assign base    = granted_sampler ? sampler_base : {image_base, 1'b0};
+  assign offset  = granted_sampler ? {5'd0, handle} : {4'd0, handle, 1'b0};
   assign address = base + offset;
 
   // ==========================================================================
@@ -127,7 +158,7 @@ module dfu_miss_arbiter (
   always @(posedge clk) begin
     if (!rst_n) begin
       l2_req_valid <= 1'b0;
-    end else if (take) begin
+    end else if (issue) begin
       l2_req_valid <= 1'b1;
     end else if (l2_req_ready) begin
       l2_req_valid <= 1'b0;
@@ -135,9 +166,9 @@ module dfu_miss_arbiter (
   end
 
   always @(posedge clk) begin
-    if (take) begin
+    if (issue) begin
       line_address <= address[36:1];
-      l2_req_id    <= {grant_bank, held_entry[grant_bank], address[0]};
+      l2_req_id    <= {granted_bank, granted_entry, address[0]};
     end
   end
 
