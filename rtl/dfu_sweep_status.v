@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dfu_sweep_status #(
-  parameter SWEEP_CYCLES = 258
+  parameter SWEEP_CYCLES = 257
 ) (
   input  wire clk,
   input  wire rst_n,
@@ -32,7 +32,10 @@ module dfu_sweep_status #(
 
   // sweep timer
   // The banks report no sweep state to the top, so the top times the same
-  // sweep from the same reset and pulse.
+  // sweep from the same reset and pulse. The count runs from the edge that
+  // raises the pulse or releases the top's reset to the edge at which the
+  // banks' tags_ready rises, 256 sets plus the pulse and the slice's reset
+  // register.
   reg [8:0] remaining;
 
   always @(posedge clk) begin
