@@ -151,12 +151,18 @@ module dfu_l2_model (
     bit request_may_withdraw;
     bit fill_ready_must_rise;
     bit both_reset;
+    bit born_stale;
 
     top_in_reset         = reset_history[0];
     request_must_be_low  = &reset_history[2:0];
     request_may_withdraw = |reset_history[2:0];
     fill_ready_must_rise = reset_history[2:0] == 3'b100;
     both_reset           = |both_reset_history[2:0];
+    born_stale           = |reset_history[1:0];
+
+    // Every fill owed when the top enters reset is stale from then on.
+    if (top_in_reset)
+      epoch++;
 
     if (checking) begin
       if (top_in_reset && fill_ready)
@@ -178,7 +184,7 @@ module dfu_l2_model (
         logged_t entry;
         if (req_addr[3:0] != 4'd0)
           fail($sformatf("L2 request address %010h is not a line address", req_addr));
-        if (stale_count() != 0)
+        if (born_stale == 0 && stale_count() != 0)
           fail($sformatf("L2 request %010h issued while %0d fills from before a reset are still owed",
                          req_addr, stale_count()));
         if (offering && offered.id == req_id)
@@ -192,7 +198,7 @@ module dfu_l2_model (
         end
         item.address  = req_addr;
         item.id       = req_id;
-        item.epoch    = epoch;
+        item.epoch    = born_stale ? epoch - 1 : epoch;
         item.released = 0;
         item.due_cycle = cycle + latency_min + random_below(latency_max - latency_min + 1);
         owed.push_back(item);
@@ -221,8 +227,6 @@ module dfu_l2_model (
       requests_since_reset   = 0;
       live_fills_since_reset = 0;
     end
-    if (reset_history[1])
-      epoch++;
 
     // Both resets together: L2 forgets what it owes
     if (both_reset) begin
@@ -245,6 +249,7 @@ module dfu_l2_model (
 
     if (!offering && owed.size() != 0 && chance(fill_valid_percent)) begin
       int eligible [$];
+      eligible.delete();
       foreach (owed[index])
         if (owed[index].due_cycle <= cycle && (!hold || owed[index].released))
           eligible.push_back(index);

@@ -81,6 +81,16 @@ module dfu_scoreboard (
                      item.sampler ? "sampler" : "image", item.taken_cycle);
   endfunction
 
+  function automatic string describe_oldest();
+    string text;
+    text = "";
+    for (int lane = 0; lane < 16; lane++)
+      if (pending[lane].size() != 0)
+        text = {text, $sformatf(" lane %0d: %0d waiting, oldest %s;", lane, pending[lane].size(),
+                                describe(pending[lane][0]))};
+    return text;
+  endfunction
+
   // A miss must name the line of a request still waiting in its bank.
   function automatic bit miss_wanted(logic [39:0] address, logic [7:0] id);
     for (int lane = 0; lane < 16; lane++)

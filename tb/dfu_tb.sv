@@ -21,20 +21,20 @@ module dfu_tb;
   logic axi_clock;
   logic cfg_clken;
 
+  // The SoC's AXI clock runs at half the core clock and rises with it. Both
+  // come from one process because Verilator can lose an edge when two
+  // delays end at the same instant.
   initial begin
     period_ns = 0.94;
     void'($value$plusargs("period_ns=%f", period_ns));
-    clk = 0;
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
-
-  // The SoC's AXI clock, at half the core clock and rising with it
-  initial begin
+    clk       = 0;
     axi_clock = 0;
-    #(period_ns / 2.0);
     forever begin
-      axi_clock = ~axi_clock;
-      #(period_ns);
+      #(period_ns / 2.0);
+      clk       = 1;
+      axi_clock = !axi_clock;
+      #(period_ns / 2.0);
+      clk       = 0;
     end
   end
 
@@ -311,10 +311,16 @@ module dfu_tb;
   // Sequencing helpers
   // ==========================================================================
 
+  function automatic void note(string text);
+    $display("cycle %0d: %s", cycle, text);
+  endfunction
+
   // Tests act a quarter period after a rising edge, away from both edges.
   task automatic step(int count = 1);
-    repeat (count) @(posedge clk);
-    #(period_ns / 4.0);
+    if (count > 0) begin
+      repeat (count) @(posedge clk);
+      #(period_ns / 4.0);
+    end
   endtask
 
   // True when the coming clk edge is a cfg_clk edge
@@ -372,14 +378,16 @@ module dfu_tb;
       step();
       waited++;
       if (waited > limit)
-        fail($sformatf("%0d requests never answered, %0d fills owed, %0d directed requests not taken",
-                       scoreboard.outstanding(), l2.owed_count(), lanes.directed_left()));
+        fail($sformatf("%0d requests never answered, %0d fills owed, %0d directed requests not taken:%s",
+                       scoreboard.outstanding(), l2.owed_count(), lanes.directed_left(),
+                       scoreboard.describe_oldest()));
     end
   endtask
 
   task automatic stop_traffic();
     lanes.traffic = TRAFFIC_IDLE;
     lanes.withdraw_percent = 0;
+    lanes.set_ready(100);
     step(2);
   endtask
 
@@ -513,6 +521,7 @@ module dfu_tb;
   endtask
 
   task automatic check_credits(string label);
+    prepare_credit_lines();
     for (int group = 0; group < 4; group++)
       for (int rotation = 0; rotation < 4; rotation++) begin
         longint first_taken [16];
@@ -833,6 +842,7 @@ module dfu_tb;
     prepare_credit_lines();
 
     // Core reset alone in mid-traffic, with fills owed across it
+    note("core reset in mid-traffic");
     start_miss_traffic();
     step(60);
     l2.hold = 1;
@@ -854,6 +864,7 @@ module dfu_tb;
       fail("resets: no stale fill was offered after the core reset");
 
     // Core reset with every descriptor held back (R2)
+    note("core reset with lane_desc_ready low");
     for (int bank = 0; bank < 4; bank++) begin
       handles.push_back(make_handle(22'h31, 8'(50 + bank), 2'(bank)));
       samplers.push_back(bank == 2);
@@ -879,6 +890,7 @@ module dfu_tb;
     drain();
 
     // Configuration reset alone with misses outstanding (R4)
+    note("configuration reset with misses outstanding");
     start_miss_traffic();
     step(60);
     l2.hold = 1;
@@ -910,6 +922,7 @@ module dfu_tb;
     check_status_counters();
 
     // Back-to-back core resets with the fills held back (R5)
+    note("back-to-back core resets with fills held back");
     for (int gap = 0; gap < 2; gap++) begin
       start_miss_traffic();
       step(50);
@@ -932,6 +945,7 @@ module dfu_tb;
     end
 
     // One-cycle rst_n on each cfg_clk phase (R5)
+    note("one-cycle rst_n on each cfg_clk phase");
     for (int phase = 0; phase < 2; phase++) begin
       start_miss_traffic();
       step(80);
@@ -947,6 +961,7 @@ module dfu_tb;
     end
 
     // Both resets together: L2 drops what it owes and the counters clear.
+    note("both resets together");
     start_miss_traffic();
     step(60);
     l2.hold = 1;

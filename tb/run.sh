@@ -51,7 +51,7 @@ bench="tb/dfu_ref_model.sv tb/dfu_lane_driver.sv tb/dfu_scoreboard.sv tb/dfu_l2_
        tb/dfu_axi_master.sv tb/dfu_texel_agent.sv tb/dfu_tb.sv"
 verilator --binary --timing -j "$threads" --build-jobs "$threads" -Wno-fatal -Wno-lint \
   -Wno-style --timescale 1ns/1ps --top-module dfu_tb -Mdir "$out/obj" -o dfu_tb \
-  $models $design $bench > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
+  $bench $models $design > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
 # Runs
 if [ $# -eq 0 ]; then
