@@ -83,6 +83,7 @@ module dfu_axi_master (
 
   // Previous samples of the outputs
   bit           previous_edge_cfg;
+  bit           previous_reset_low;
   bit           reset_sampled_low;
   logic [40:0]  previous_outputs;
   bit           previous_bvalid;
@@ -111,6 +112,7 @@ module dfu_axi_master (
     read_address_cycle        = 0;
     read_wait                 = 0;
     previous_edge_cfg         = 0;
+    previous_reset_low        = 0;
     reset_sampled_low         = 0;
     previous_outputs          = '0;
     previous_bvalid           = 0;
@@ -179,7 +181,7 @@ module dfu_axi_master (
         fail($sformatf("axi_bresp is %0d, not OKAY", bresp));
       if (rresp != 2'b00)
         fail($sformatf("axi_rresp is %0d, not OKAY", rresp));
-      if (previous_checked && !previous_edge_cfg && outputs !== previous_outputs)
+      if (previous_checked && !previous_edge_cfg && !previous_reset_low && outputs !== previous_outputs)
         fail("an AXI4-Lite output changed at a clk edge that is not a cfg_clk edge");
     end
 
@@ -286,8 +288,10 @@ module dfu_axi_master (
       previous_rdata  = rdata;
     end
 
-    previous_edge_cfg = cfg_edge;
-    previous_outputs  = outputs;
+    // While cfg_rst_n is low the configuration clock runs at every clk edge.
+    previous_edge_cfg  = cfg_edge;
+    previous_reset_low = !cfg_rst_n;
+    previous_outputs   = outputs;
     previous_checked  = checking;
     heap_config      <= model;
   end

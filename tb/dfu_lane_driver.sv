@@ -93,14 +93,21 @@ module dfu_lane_driver (
     end
   endfunction
 
-  // Each cycle the lanes are dealt to the four lines in a random order.
+  // Each cycle the enabled lanes are dealt to the four lines in a random order.
   function automatic void deal_merged(output int line_of_lane [16]);
     int order [16];
     int line_order [4];
     int position;
-    for (int index = 0; index < 16; index++)
-      order[index] = index;
-    for (int index = 15; index > 0; index--) begin
+    int enabled;
+    enabled = 0;
+    for (int index = 0; index < 16; index++) begin
+      line_of_lane[index] = 0;
+      if (lane_enable[index]) begin
+        order[enabled] = index;
+        enabled++;
+      end
+    end
+    for (int index = enabled - 1; index > 0; index--) begin
       int other;
       int swap;
       other        = int'(random_below(index + 1));
@@ -121,7 +128,7 @@ module dfu_lane_driver (
     position = 0;
     for (int group = 0; group < 4; group++)
       for (int count = 0; count < int'(merged_split[group]); count++) begin
-        if (position < 16)
+        if (position < enabled)
           line_of_lane[order[position]] = line_order[group];
         position++;
       end

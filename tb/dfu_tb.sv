@@ -414,6 +414,8 @@ module dfu_tb;
     axi.read(REG_CTRL, READ_EXPECT, 32'h1, 32'hFFFF_FFFF);
     axi.read(REG_STATUS, READ_EXPECT, 32'h1, 32'h1);
     wait_axi();
+    if (lane_req_ready != 16'd0)
+      fail($sformatf("lane_req_ready %04h high during the invalidation sweep", lane_req_ready));
     polls = 0;
     do begin
       read_word(REG_CTRL, value);
@@ -1106,6 +1108,35 @@ module dfu_tb;
     check_status_counters();
     l2.hold = 0;
     l2.release_all();
+    drain();
+    check_status_counters();
+
+    // Fills wait in a full staging while every bank has a pick in every cycle.
+    note("staging full");
+    prepare_credit_lines();
+    l2.hold = 1;
+    for (int lane = 0; lane < 8; lane++)
+      for (int count = 0; count < RETURN_SLOTS; count++)
+        lanes.push(lane, fresh_handle((lane + count) % 4), count % 2);
+    for (int line = 0; line < 4; line++) begin
+      lanes.merged_line[line]  = {1'b0, credit_line[line]};
+      lanes.merged_split[line] = 2;
+    end
+    lanes.lane_enable = 16'hFF00;
+    lanes.traffic     = TRAFFIC_MERGED;
+    step(200);
+    if (l2.owed_count() != 8 * RETURN_SLOTS)
+      fail($sformatf("staging full: %0d of %0d misses reached L2", l2.owed_count(), 8 * RETURN_SLOTS));
+    l2.hold = 0;
+    l2.release_all();
+    mark = l2.fill_ready_low_cycles;
+    step(150);
+    if (l2.fill_ready_low_cycles - mark < 20 || l2_fill_ready)
+      fail("staging full: l2_fill_ready did not fall with every bank busy");
+    axi.read(REG_STATUS, READ_EXPECT, 32'h4, 32'h4);
+    wait_axi();
+    stop_traffic();
+    lanes.lane_enable = 16'hFFFF;
     drain();
     check_status_counters();
 
