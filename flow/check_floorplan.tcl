@@ -5,7 +5,11 @@
 source [file dirname [file normalize [info script]]]/lib/common.tcl
 source $flow_dir/lib/pins.tcl
 
+# The database after global placement has its cells off the rows, so
+# cell keep-outs, legality and the instances' grid connections are judged
+# only once it is legalized
 set placed $::env(PLACED)
+set legalized [expr {$::env(STAGE) eq "place"}]
 set floorplan $out/2_floorplan.odb
 if {[info exists ::env(FLOORPLAN)]} {
   set floorplan $::env(FLOORPLAN)
@@ -194,22 +198,38 @@ foreach inst $macros {
       [um [lindex $box 0]] [um [lindex $box 1]] [join $problems {, }]]
 }
 
-# No standard cell inside a macro's halo
-set intruders {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [rect [$inst getBBox]]
+# No row and, once legalized, no standard cell inside a macro's halo
+set crowded {}
+foreach row [$block getRows] {
   foreach macro $macros {
-    if {[overlap $box [rect [$macro getBBox] $halo]]} {
-      lappend intruders [$inst getName]
+    if {[overlap [rect [$row getBBox]] [rect [$macro getBBox] [expr {$halo - 1}]]]} {
+      lappend crowded [$row getName]
       break
     }
   }
 }
-check macros/keep_out [expr {![llength $intruders]}] \
-  "[llength $intruders] cells within [um $halo] um of a macro [lrange $intruders 0 2]"
+check macros/row_keep_out [expr {![llength $crowded]}] \
+  "[llength $crowded] rows within [um $halo] um of a macro [lrange $crowded 0 2]"
+
+if {!$legalized} {
+  puts "note  macros/keep_out                cells checked after legalization"
+} else {
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [rect [$inst getBBox]]
+    foreach macro $macros {
+      if {[overlap $box [rect [$macro getBBox] $halo]]} {
+        lappend intruders [$inst getName]
+        break
+      }
+    }
+  }
+  check macros/keep_out [expr {![llength $intruders]}] \
+    "[llength $intruders] cells within [um $halo] um of a macro [lrange $intruders 0 2]"
+}
 
 if {$design eq "dfu_slice"} {
   # Cluster against the north edge, every pin edge facing a channel whose
@@ -397,8 +417,17 @@ foreach inst [$block getInsts] {
 }
 check supply/connections [expr {![llength $loose]}] "[llength $loose] supply pins off their net [lrange $loose 0 2]"
 foreach net {VDD VSS} {
-  set ok [expr {![catch {check_power_grid -net $net} message]}]
-  check supply/grid_$net $ok [expr {$ok ? "every instance reaches the grid" : $message}]
+  if {$legalized} {
+    set ok [expr {![catch {check_power_grid -net $net} message]}]
+    check supply/grid_$net $ok [expr {$ok ? "every instance reaches the grid" : $message}]
+  } else {
+    set ok [expr {![catch {check_power_grid -net $net -floorplanning} message]}]
+    check supply/grid_$net $ok [expr {$ok ? "grid connected, instances judged after legalization" : $message}]
+  }
+}
+if {$legalized} {
+  set ok [expr {![catch {check_placement} message]}]
+  check placement/legal $ok [expr {$ok ? "check_placement clean" : $message}]
 }
 
 # ----------------------------------------------------------------------------

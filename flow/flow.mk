@@ -27,7 +27,7 @@ endef
 
 .PHONY: synth-slice floorplan-slice global-place-slice place-slice \
         synth-top floorplan-top place-top \
-        floorplan-check floorplan-check-slice floorplan-check-top ci-flow flow-clean
+        floorplan-check floorplan-check-slice floorplan-check-top ci-flow flow-clean images
 flow-force:
 
 # ----------------------------------------------------------------------------
@@ -45,17 +45,17 @@ place-top:          build/dfu_top/3_place.odb
 floorplan-check: floorplan-check-slice floorplan-check-top
 
 floorplan-check-slice: build/dfu_slice/3_place.odb
-	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=$< openroad -no_init -exit flow/check_floorplan.tcl
+	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=$< STAGE=place openroad -no_init -exit flow/check_floorplan.tcl
 
 floorplan-check-top: build/dfu_top/3_place.odb
-	LEVEL=dfu_top OUT=build/dfu_top PLACED=$< openroad -no_init -exit flow/check_floorplan.tcl
+	LEVEL=dfu_top OUT=build/dfu_top PLACED=$< STAGE=place openroad -no_init -exit flow/check_floorplan.tcl
 
 # What CI runs: the slice through global placement, then its constraints,
 # floorplan, scan flops and supplies checked on that database
 ci-flow: build/dfu_slice/3_1_global_place.odb
 	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=$< MODE=func openroad -no_init -exit flow/check_constraints.tcl
 	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=$< MODE=shift openroad -no_init -exit flow/check_constraints.tcl
-	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=$< openroad -no_init -exit flow/check_floorplan.tcl
+	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=$< STAGE=global_place openroad -no_init -exit flow/check_floorplan.tcl
 
 flow-clean:
 	rm -rf build/dfu_slice build/dfu_top
@@ -121,3 +121,10 @@ build/dfu_slice/dfu_slice.lib: build/dfu_slice/view.stamp
 .PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/3_1_global_place.odb \
            build/%/3_place.odb build/%/1_synth.stamp build/%/2_floorplan.stamp \
            build/%/3_1_global_place.stamp build/%/3_place.stamp
+
+# Pictures of the placed levels (offscreen, no display needed)
+images: build/dfu_slice/place.png build/dfu_top/place.png
+
+build/%/place.png: build/%/3_place.odb flow/image.tcl
+	LEVEL=$* OUT=build/$* RESOLUTION=$(if $(filter dfu_top,$*),0.6,0.3) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/image.tcl >/dev/null

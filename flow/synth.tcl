@@ -42,6 +42,9 @@ synth -top $design -flatten -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
+# Registers take the names of the RTL signals they hold, for the reports
+yosys rename -wire -suffix _reg t:*DFF*
+
 # ----------------------------------------------------------------------------
 # Mapping
 # ----------------------------------------------------------------------------

@@ -1,0 +1,12 @@
+# ============================================================================
+# image.tcl : picture of a placed level
+# ============================================================================
+
+source [file dirname [file normalize [info script]]]/lib/common.tcl
+
+read_db $out/3_place.odb
+
+# Cells, macros and pins; the supply nets would hide them
+save_image -resolution $::env(RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} $out/place.png
