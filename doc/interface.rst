@@ -184,13 +184,17 @@ Port                     Dir  Width  Meaning
 ``credit_in_v``          in   16     Vertical neighbour's ``credit_out``
 ``credit_in_d``          in   16     Diagonal neighbour's ``credit_out``
 ``miss_valid``           out  1      Miss request to the top
-``miss_ready``           in   1      Miss request taken by the top
+``miss_ready``           in   1      Miss request can be taken. High while the
+                                     top's miss register for the bank is empty
+                                     and the top is out of reset.
 ``miss_sampler``         out  1      Type of the missing line
 ``miss_set``             out  8      Set of the missing line
 ``miss_tag``             out  22     Tag of the missing line
 ``miss_entry``           out  5      Window entry that waits for the fill
-``fill_valid``           in   1      Fill offered by the top
-``fill_ready``           out  1      Fill register free, from a register
+``fill_valid``           in   1      Fill from the top, a one-cycle pulse that is
+                                     always taken
+``fill_ready``           out  1      Fill register free, from a register. Once
+                                     high it stays high until a fill arrives.
 ``fill_entry``           in   5      The ``miss_entry`` of the request answered
 ``fill_data``            in   128    Line data. A sampler's 64 bits are in
                                      [63:0].
@@ -244,9 +248,9 @@ Each lane returns one descriptor per request, in the order in which the lane's
 requests were taken. There is no ordering between lanes. A descriptor is taken
 at each edge at which ``lane_desc_valid`` and ``lane_desc_ready`` are both high.
 While ``lane_desc_valid`` is high and ``lane_desc_ready`` is low, the valid bit
-and the data hold. While ``lane_desc_valid`` is low, ``lane_desc_data`` keeps
-its value. It can change only at an edge at which a new descriptor is loaded or
-at which its slice is in reset (section 9).
+and the data hold. ``lane_desc_data`` changes only at an edge after which
+``lane_desc_valid`` is high, so it keeps its value while ``lane_desc_valid`` is
+low, through resets as well.
 
 A return slot is reserved for each request when it is taken, so a lane that
 holds ``lane_desc_ready`` low delays only its own requests. The other lanes keep
@@ -495,17 +499,16 @@ Unused bits of every register read 0. The fields behave as follows.
   that marks every line of every bank invalid. Writing 0 has no effect. The bit
   reads as STATUS.INIT_BUSY, so it reads 1 from the write response until the
   sweep has ended.
-* STATUS.INIT_BUSY is 1 while the top's core logic is in reset and for 258
-  core cycles after it leaves reset or after an invalidation starts, which
-  covers the banks' 256-set sweep. STATUS.L2_PENDING is 1 while
+* STATUS.INIT_BUSY is 1 while the top's core logic is in reset and during the
+  banks' tag sweep that follows a reset or an invalidation (section 9.2). STATUS.L2_PENDING is 1 while
   L2_OUTSTANDING is not 0. STATUS.STAGING_FULL is 1 while the 64 staging
   entries are full.
 * L2_REQUEST_COUNT and L2_FILL_COUNT are cleared by a core reset. Fills dropped
   after a reset are not counted in L2_FILL_COUNT.
 * L2_OUTSTANDING is cleared only by a reset of both domains together.
-* The three counters follow the L2 handshakes two core cycles late. A read
-  sees every handshake made at least two core cycles before its address is
-  taken.
+* The three counters change at the edge after an L2 handshake. A read sees
+  every handshake made two or more core cycles before the edge that takes its
+  address.
 * In revision B, STAGING_OVERFLOW bit 0 is set when ``l2_fill_valid`` is high
   while the staging is full, and writing 1 to it clears it.
 
@@ -575,21 +578,26 @@ Signal                 Behaviour
 ``l2_req_valid``       Low from cycle t+2 while the reset lasts. A request taken
                        at edge t+1 or earlier is issued, counted in
                        L2_OUTSTANDING and owed a fill.
-``lane_desc_valid``    Low from cycle t+3 at the latest, and then until the
-                       lane's next descriptor. A descriptor taken before it
-                       falls is the correct next one of its lane.
+``lane_desc_valid``    Low from cycle t+3, and then until the lane's next
+                       descriptor. A descriptor taken at edge t+2 or earlier is
+                       the correct next one of its lane.
 Earlier requests       Each request taken up to edge t+1 is either answered in
                        order before its lane's ``lane_desc_valid`` falls, or
                        dropped. No descriptor of a dropped request appears
                        later.
 =====================  ==========================================================
 
-After the last edge u at which the reset is sampled low, the banks sweep all
-256 sets, one per cycle. ``lane_req_ready`` stays low for at least 256 cycles
-after edge u and rises within 264 cycles. A request offered in the first cycle
-in which ``lane_req_ready`` is high is taken and answered normally.
-``l2_fill_ready`` rises as soon as the top's core logic leaves reset, even while
-stale fills are still owed.
+Let u be the last edge at which a reset input is sampled low. The top's core
+logic leaves reset at edge u+1 and the slices at edge u+2. ``l2_fill_ready``
+rises in cycle u+2, even while stale fills are still owed. The banks then sweep
+all 256 sets, one per cycle, and ``lane_req_ready`` rises in cycle u+259, the
+cycle in which STATUS.INIT_BUSY falls. A request offered in that cycle is taken
+and answered normally.
+
+An invalidation works the same way without a reset. Let edge p be the first
+``clk`` edge after the ``cfg_clk`` edge that performs the CTRL write.
+STATUS.INIT_BUSY is 1 from cycle p+1, the banks sweep, and ``lane_req_ready``
+rises again in cycle p+258, the cycle in which STATUS.INIT_BUSY falls.
 
 A reset of the configuration domain holds ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low from cycle t+1, where

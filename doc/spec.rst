@@ -233,7 +233,9 @@ Each bank hands its miss to a register of its own in the top, so no
 combinational path runs from one slice through the arbiter into another. The
 top grants these registers round robin, registers the grant ahead of the
 37-bit address sum, and drives ``l2_req_*`` from a register. It forms the
-40-bit line address from the heap base registers. An image
+40-bit line address from the heap base registers. A miss taken from a bank at
+edge m reaches ``l2_req_valid`` in cycle m+3 at the earliest, and one bank can
+hand over a miss at most every second cycle. An image
 descriptor is one 16-byte line and a sampler descriptor is half a line.
 ``l2_req_id`` carries the bank, the window entry and the half, and the fill
 returns it.
@@ -250,7 +252,9 @@ side, with the write port toward L2 and the read port toward the slices. The
 rounds. A round holds every fill staged for the bank when it starts, taken
 lowest entry first, and a fill that arrives meanwhile waits for the next round,
 so none waits longer than two rounds. A bank is offered a fill only while its
-fill register is free, and the entry is freed when the fill is read out. The top moves a sampler's half to bits [63:0] before the slice
+fill register is free, and the entry is freed when the fill is read out. A fill
+taken from L2 at edge f can be read out at edge f+2 at the earliest, and it
+reaches the bank's fill register two edges later as a one-cycle pulse. The top moves a sampler's half to bits [63:0] before the slice
 sees it. ``l2_fill_ready`` is low whenever the staging cannot take a fill, and
 depends only on registered state.
 
@@ -272,13 +276,21 @@ through a core reset with its two-cycle latency.
 Both resets are active low and synchronous, and every register has a
 synchronous reset or none. The top registers ``rst_n & cfg_rst_n`` once and
 drives its core logic and the slices from that register. Each slice registers
-it once more. The configuration registers take ``cfg_rst_n`` directly, and the
+it once more. For a reset input first sampled low at edge t, the top's core
+registers take their reset values at edge t+1 and the slices' at edge t+2. The configuration registers take ``cfg_rst_n`` directly, and the
 ``cfg_clk`` gate is held open while it is low, so a configuration reset reaches
 them at the first ``clk`` edge whichever phase it falls on. The banks report no
-sweep state to the top, so the top times the sweep itself, 258 cycles from the
-same reset and invalidate pulse, for STATUS.INIT_BUSY. Every ready output is low from the first cycle in which the logic
-behind it is in reset, and every clock-gate enable includes its domain's reset
-so the reset reaches registers behind a closed gate.
+sweep state to the top, so the top times the sweep itself for
+STATUS.INIT_BUSY. Its timer is loaded with 257 while the top is in reset and
+at the edge that raises the invalidate pulse, and it reaches zero in the cycle
+in which the banks' tags become ready. Every ready output is low from the first cycle in which the logic
+behind it is in reset. A clock gate in front of registers that have a reset
+includes its domain's reset in its enable, so the reset reaches them behind a
+closed gate. The gates in front of data registers without a reset (texel
+stages, return-slot data and descriptor data) leave the reset out, so those
+registers hold their values through a reset. Their valid flags are separate
+flip-flops that are reset and not gated, apart from the texel valids, which are
+neither.
 
 The behaviour of each domain's reset is summarised below.
 
