@@ -27,7 +27,7 @@ endef
 
 .PHONY: synth-slice floorplan-slice global-place-slice place-slice \
         synth-top floorplan-top place-top \
-        floorplan-check floorplan-check-slice floorplan-check-top ci-flow flow-clean images
+        floorplan-check floorplan-check-slice floorplan-check-top ci-flow flow-clean images floorplan-check-fails
 flow-force:
 
 # ----------------------------------------------------------------------------
@@ -128,3 +128,14 @@ images: build/dfu_slice/place.png build/dfu_top/place.png
 build/%/place.png: build/%/3_place.odb flow/image.tcl
 	LEVEL=$* OUT=build/$* RESOLUTION=$(if $(filter dfu_top,$*),0.6,0.3) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/image.tcl >/dev/null
+
+# The floorplan check must reject a placed slice with a turned SRAM and a
+# clock pin on the lane edge, and say so on those lines
+floorplan-check-fails: build/dfu_slice/3_1_global_place.odb
+	LEVEL=dfu_slice OUT=build/dfu_slice openroad -no_init -exit tests/cases/floorplan_bad.tcl >/dev/null
+	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=build/dfu_slice/placed_bad.odb STAGE=global_place \
+	  openroad -no_init -exit flow/check_floorplan.tcl > build/dfu_slice/reports/placed_bad.txt || true
+	grep -E '^(pass|FAIL|note)' build/dfu_slice/reports/placed_bad.txt
+	grep -q '^FAIL  macro/.*R90' build/dfu_slice/reports/placed_bad.txt
+	grep -q '^FAIL  pins/clock' build/dfu_slice/reports/placed_bad.txt
+	grep -q '^floorplan check: .* [1-9][0-9]* failed' build/dfu_slice/reports/placed_bad.txt

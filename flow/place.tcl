@@ -12,6 +12,12 @@ estimate_parasitics -placement
 # Electrical and timing repair
 # ----------------------------------------------------------------------------
 
+# A buffer at every port that switches. buffer_ports passes over inputs
+# under case analysis, so scan_en gets its buffer by name.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell $port_driver -net scan_en \
+  -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
