@@ -185,8 +185,8 @@ Port                     Dir  Width  Meaning
 ``credit_in_d``          in   16     Diagonal neighbour's ``credit_out``
 ``miss_valid``           out  1      Miss request to the top
 ``miss_ready``           in   1      Miss request can be taken. High while the
-                                     top's miss register for the bank is empty
-                                     and the top is out of reset.
+                                     top's miss register for the bank is empty,
+                                     outside resets of the top and the slices.
 ``miss_sampler``         out  1      Type of the missing line
 ``miss_set``             out  8      Set of the missing line
 ``miss_tag``             out  22     Tag of the missing line
@@ -472,7 +472,8 @@ by ``cfg_rst_n``. The status registers (RO) belong to the core domain.
 =======  ==================  ======  =====  =====================================
 Offset   Name                Access  Reset  Contents
 =======  ==================  ======  =====  =====================================
-0x000    CTRL                RW      0      [0] INVALIDATE
+0x000    CTRL                RW      0      [0] INVALIDATE, reads as
+                                            STATUS.INIT_BUSY
 0x004    STATUS              RO      0      [0] INIT_BUSY, [1] L2_PENDING,
                                             [2] STAGING_FULL
 0x010    IMAGE_BASE_LO       RW      0      Image heap base bits [31:4] in
@@ -498,7 +499,8 @@ Unused bits of every register read 0. The fields behave as follows.
 * Writing 1 to CTRL.INVALIDATE, with ``axi_wstrb[0]`` high, starts a sweep
   that marks every line of every bank invalid. Writing 0 has no effect. The bit
   reads as STATUS.INIT_BUSY, so it reads 1 from the write response until the
-  sweep has ended.
+  sweep has ended, and also while the top is in reset and during the sweep
+  that follows a reset.
 * STATUS.INIT_BUSY is 1 while the top's core logic is in reset and during the
   banks' tag sweep that follows a reset or an invalidation (section 9.2). STATUS.L2_PENDING is 1 while
   L2_OUTSTANDING is not 0. STATUS.STAGING_FULL is 1 while the 64 staging

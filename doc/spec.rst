@@ -235,7 +235,9 @@ top grants these registers round robin, registers the grant ahead of the
 37-bit address sum, and drives ``l2_req_*`` from a register. It forms the
 40-bit line address from the heap base registers. A miss taken from a bank at
 edge m reaches ``l2_req_valid`` in cycle m+3 at the earliest, and one bank can
-hand over a miss at most every second cycle. An image
+hand over a miss at most every second cycle. The slices leave reset one cycle
+after the top, so the top takes no miss while either is in reset. A miss that
+a bank offered before a reset is never issued after it. An image
 descriptor is one 16-byte line and a sampler descriptor is half a line.
 ``l2_req_id`` carries the bank, the window entry and the half, and the fill
 returns it.
@@ -253,8 +255,8 @@ rounds. A round holds every fill staged for the bank when it starts, taken
 lowest entry first, and a fill that arrives meanwhile waits for the next round,
 so none waits longer than two rounds. A bank is offered a fill only while its
 fill register is free, and the entry is freed when the fill is read out. A fill
-taken from L2 at edge f can be read out at edge f+2 at the earliest, and it
-reaches the bank's fill register two edges later as a one-cycle pulse. The top moves a sampler's half to bits [63:0] before the slice
+taken from L2 at edge f can be read out at edge f+3 at the earliest, and the
+bank takes it into its fill register at edge f+5 from a one-cycle pulse. The top moves a sampler's half to bits [63:0] before the slice
 sees it. ``l2_fill_ready`` is low whenever the staging cannot take a fill, and
 depends only on registered state.
 
