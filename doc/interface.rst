@@ -605,10 +605,10 @@ A reset of the configuration domain holds ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low from cycle t+1, where
 edge t is the first ``clk`` edge at which ``cfg_rst_n`` is sampled low, whatever
 the phase of ``cfg_clken``. A transfer taken at edge t or still in progress is
-abandoned. The ready outputs rise at the
-first ``cfg_clk`` edge at which ``cfg_rst_n`` is sampled high, so an access
-offered from then on is taken at the next ``cfg_clk`` edge and answered
-normally. A core reset alone leaves the AXI4-Lite port working.
+abandoned. The ready outputs rise at the first ``cfg_clk`` edge at which
+``cfg_rst_n`` is sampled high, so an access offered from then on is taken at
+the next ``cfg_clk`` edge and answered normally. A core reset alone leaves the
+AXI4-Lite port working.
 
 10 Cycle behaviour
 ==================
