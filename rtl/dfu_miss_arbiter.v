@@ -5,6 +5,7 @@
 module dfu_miss_arbiter (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         banks_live,
   input  wire         issue_enable,
 
   // bank misses
@@ -32,7 +33,9 @@ module dfu_miss_arbiter (
 
   // Each bank hands its miss to a register of its own, and miss_ready is the
   // register being empty, so no combinational path runs from one slice
-  // through the arbiter back into another.
+  // through the arbiter back into another. The slices leave reset a cycle
+  // after the top, and in that cycle a bank still offers a miss from before
+  // the reset, so banks_live keeps miss_ready low until the banks are out.
   reg  [3:0]  held;
   reg  [3:0]  held_sampler;
   reg  [7:0]  held_set   [0:3];
@@ -47,7 +50,7 @@ module dfu_miss_arbiter (
   integer     bank;
   integer     step;
 
-  assign miss_ready = {4{rst_n}} & ~held;
+  assign miss_ready = {4{rst_n && banks_live}} & ~held;
 
   always @(posedge clk) begin
     for (bank = 0; bank < 4; bank = bank + 1) begin

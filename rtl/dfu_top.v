@@ -76,6 +76,13 @@ module dfu_top (
     core_rst_n_q <= rst_n && cfg_rst_n;
   end
 
+  // the slices' own reset register, one cycle behind the top
+  reg slices_rst_n_q;
+
+  always @(posedge clk) begin
+    slices_rst_n_q <= core_rst_n_q;
+  end
+
   // ==========================================================================
   // Configuration clock and registers
   // ==========================================================================
@@ -180,6 +187,7 @@ module dfu_top (
   dfu_miss_arbiter u_miss_arbiter (
     .clk          (clk),
     .rst_n        (core_rst_n_q),
+    .banks_live   (slices_rst_n_q),
     .issue_enable (!l2_stale),
     .miss_valid   (miss_valid),
     .miss_ready   (miss_ready),
