@@ -1,0 +1,58 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of ROOIBOS-DFU
+# ============================================================================
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SIGNOFF_CORES ?= 8
+
+.PHONY: all model bench function early-slice early-top early ci signoff clean
+
+all: ci
+
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Protocol models, outside CI
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model
+
+# ----------------------------------------------------------------------------
+# Bench alone, outside signoff
+# ----------------------------------------------------------------------------
+
+bench:
+	tb/run.sh
+
+# ----------------------------------------------------------------------------
+# Function checks of signoff
+# ----------------------------------------------------------------------------
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+function:
+	signoff run signoff/dfu_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/ci/dfu_top_function
+
+# ----------------------------------------------------------------------------
+# Constraints and taps before routing
+# ----------------------------------------------------------------------------
+
+early-slice: build/dfu_slice/3_1_global_place.odb
+	signoff run signoff/dfu_slice.toml -j $(SIGNOFF_CORES) --early $< --out build/ci/dfu_slice_early
+
+early-top: build/dfu_top/1_synth.v
+	signoff run signoff/dfu_top.toml -j $(SIGNOFF_CORES) --early $< --out build/ci/dfu_top_early
+
+early: early-slice early-top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: function ci-flow early
+
+clean:
+	rm -rf build/ci build/tb build/model
