@@ -7,6 +7,7 @@ module dfu_axi_master (
   input  logic                        checking,
   input  logic                        cfg_clken,
   input  logic                        cfg_rst_n,
+  input  logic                        reset_busy,
   output dfu_ref_model::heap_config_t heap_config,
 
   output logic        awvalid,
@@ -68,6 +69,11 @@ module dfu_axi_master (
   longint       abandoned;
   longint       cfg_edges;
   longint       last_write_response_cycle;
+  longint       invalidate_start;
+  bit           busy_now;
+  bit           busy_before;
+  logic [1:0]   read_busy_seen;
+  bit           any_bvalid_before;
 
   // Write channel state
   bit           write_active;
@@ -79,6 +85,7 @@ module dfu_axi_master (
   bit           read_active;
   bit           read_address_taken;
   longint       read_address_cycle;
+  logic [31:0]  read_address_value;
   int unsigned  read_wait;
 
   // Previous samples of the outputs
@@ -103,6 +110,11 @@ module dfu_axi_master (
     abandoned                 = 0;
     cfg_edges                 = 0;
     last_write_response_cycle = -1;
+    invalidate_start          = -1000;
+    busy_now                  = 0;
+    busy_before               = 0;
+    read_busy_seen            = '0;
+    any_bvalid_before         = 0;
     write_active              = 0;
     address_taken             = 0;
     data_taken                = 0;
@@ -110,6 +122,7 @@ module dfu_axi_master (
     read_active               = 0;
     read_address_taken        = 0;
     read_address_cycle        = 0;
+    read_address_value        = '0;
     read_wait                 = 0;
     previous_edge_cfg         = 0;
     previous_reset_low        = 0;
@@ -165,6 +178,16 @@ module dfu_axi_master (
     return config_register(model, {address[11:2], 2'b00});
   endfunction
 
+  // A read that meets a write of its own word may return the new value.
+  function automatic logic [31:0] pending_write_value(logic [11:0] address);
+    heap_config_t after;
+    if (!(write_active && address_taken && data_taken)
+        || writes[0].address[11:2] != address[11:2])
+      return model_value(address);
+    after = config_write(model, {writes[0].address[11:2], 2'b00}, writes[0].data, writes[0].strobe);
+    return config_register(after, {address[11:2], 2'b00});
+  endfunction
+
   // --------------------------------------------------------------------------
   // Checks and handshakes at every clock edge
   // --------------------------------------------------------------------------
@@ -184,6 +207,18 @@ module dfu_axi_master (
       if (previous_checked && !previous_edge_cfg && !previous_reset_low && outputs !== previous_outputs)
         fail("an AXI4-Lite output changed at a clk edge that is not a cfg_clk edge");
     end
+
+    // INIT_BUSY as the interface times it; CTRL[0] reads the same bit.
+    busy_before = busy_now;
+    busy_now    = reset_busy || (cycle > invalidate_start && cycle < invalidate_start + 258);
+    if (read_active && read_address_taken && cycle == read_address_cycle + 1)
+      read_busy_seen[busy_now] = 1'b1;
+
+    // The edge after the one that performs a CTRL write of 1 starts the sweep.
+    if (bvalid && !any_bvalid_before && write_active && address_taken && data_taken
+        && writes[0].address[11:2] == 10'd0 && writes[0].strobe[0] && writes[0].data[0])
+      invalidate_start = cycle;
+    any_bvalid_before = bvalid;
 
     if (cfg_edge) begin
       cfg_edges++;
@@ -231,6 +266,10 @@ module dfu_axi_master (
         if (arvalid && arready) begin
           read_address_taken = 1;
           read_address_cycle = cycle;
+          read_address_value = model_value(reads[0].address);
+          read_busy_seen     = '0;
+          read_busy_seen[busy_before] = 1'b1;
+          read_busy_seen[busy_now]    = 1'b1;
         end
         if (rvalid && rready && read_address_taken) begin
           read_t       item;
@@ -240,7 +279,15 @@ module dfu_axi_master (
           case (item.mode)
             READ_MODEL: begin
               expected = model_value(item.address);
-              if (checking && rdata !== expected)
+              if (item.address[11:2] == REG_CTRL[11:2] || item.address[11:2] == REG_STATUS[11:2]) begin
+                logic [31:0] mask;
+                mask = (item.address[11:2] == REG_CTRL[11:2]) ? 32'hFFFF_FFFF : 32'hFFFF_FFF9;
+                if (checking && ((rdata & mask & ~32'h1) !== 32'h0 || !read_busy_seen[rdata[0]]))
+                  fail($sformatf("AXI read of %03h returned %08h, INIT_BUSY expected %s", item.address,
+                                 rdata, read_busy_seen == 2'b11 ? "either" : read_busy_seen[1] ? "1" : "0"));
+              end else
+              if (checking && rdata !== expected && rdata !== read_address_value
+                  && rdata !== pending_write_value(item.address))
                 fail($sformatf("AXI read of %03h returned %08h, expected %08h",
                                item.address, rdata, expected));
             end

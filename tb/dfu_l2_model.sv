@@ -59,6 +59,8 @@ module dfu_l2_model (
   longint      requests_since_reset;
   longint      live_fills_since_reset;
   longint      fill_ready_low_cycles;
+  int          request_event;
+  int          live_fill_event;
 
   logic        previous_valid;
   logic        previous_ready;
@@ -80,6 +82,8 @@ module dfu_l2_model (
     requests_since_reset   = 0;
     live_fills_since_reset = 0;
     fill_ready_low_cycles  = 0;
+    request_event          = 0;
+    live_fill_event        = 0;
     previous_valid         = 0;
     previous_ready         = 0;
     previous_addr          = '0;
@@ -156,7 +160,7 @@ module dfu_l2_model (
     top_in_reset         = reset_history[0];
     request_must_be_low  = &reset_history[2:0];
     request_may_withdraw = |reset_history[2:0];
-    fill_ready_must_rise = reset_history[2:0] == 3'b100;
+    fill_ready_must_rise = reset_history[1:0] == 2'b10;
     both_reset           = |both_reset_history[2:0];
     born_stale           = |reset_history[1:0];
 
@@ -164,11 +168,20 @@ module dfu_l2_model (
     if (top_in_reset)
       epoch++;
 
+    // The status counters take a handshake at the following edge, which a
+    // reset of the top overrides.
+    if (!top_in_reset) begin
+      requests_since_reset   += request_event;
+      live_fills_since_reset += live_fill_event;
+    end
+    request_event   = 0;
+    live_fill_event = 0;
+
     if (checking) begin
       if (top_in_reset && fill_ready)
         fail("l2_fill_ready high while the top is in reset");
       if (fill_ready_must_rise && !fill_ready)
-        fail("l2_fill_ready still low in the second cycle after the reset ended");
+        fail("l2_fill_ready not high in cycle u+2 after a reset");
       if (request_must_be_low && req_valid)
         fail("l2_req_valid high three cycles into a reset");
       if (previous_valid && !previous_ready && !request_may_withdraw
@@ -207,8 +220,7 @@ module dfu_l2_model (
         entry.taken_cycle = cycle;
         request_log.push_back(entry);
         requests_total++;
-        if (!top_in_reset)
-          requests_since_reset++;
+        request_event = 1;
       end
 
       // Fill taken
@@ -217,7 +229,7 @@ module dfu_l2_model (
         if (offered.epoch != epoch)
           stale_fills++;
         else
-          live_fills_since_reset++;
+          live_fill_event = 1;
         offering = 0;
       end
     end

@@ -106,12 +106,10 @@ module dfu_scoreboard (
 
   always @(posedge clk) begin
     bit descriptors_dropped;
-    bit data_may_change;
     bit valid_may_fall;
 
     descriptors_dropped = reset_history[2];
-    data_may_change     = reset_history[2];
-    valid_may_fall      = |reset_history[2:0];
+    valid_may_fall      = reset_history[2];
 
     if (checking) begin
       for (int lane = 0; lane < 16; lane++) begin
@@ -151,7 +149,7 @@ module dfu_scoreboard (
               fail($sformatf("lane %0d: lane_desc_valid fell before the descriptor was taken",
                              lane));
           end
-          if (data !== previous_data[160*lane +: 160] && !data_may_change) begin
+          if (data !== previous_data[160*lane +: 160]) begin
             if (!desc_valid[lane])
               fail($sformatf("lane %0d: lane_desc_data changed while lane_desc_valid was low",
                              lane));

@@ -8,8 +8,8 @@ module dfu_tb;
   import dfu_ref_model::*;
 
   localparam int HIT_LATENCY   = 8;
-  localparam int SWEEP_MIN     = 256;
-  localparam int SWEEP_MAX     = 264;
+  localparam int READY_RISE    = 259;
+  localparam int INVALIDATE_READY_RISE = 258;
   localparam int WINDOW_CYCLES = 1000;
 
   // --------------------------------------------------------------------------
@@ -152,14 +152,12 @@ module dfu_tb;
   logic          checking;
   logic [511:0]  reset_history;
   logic [7:0]    both_reset_history;
-  logic [15:0]   ready_seen;
   longint        resets_applied;
 
   initial begin
     checking           = 0;
     reset_history      = '1;
     both_reset_history = '1;
-    ready_seen         = '0;
     resets_applied     = 0;
     rst_n              = 0;
     cfg_rst_n          = 0;
@@ -172,18 +170,22 @@ module dfu_tb;
       resets_applied++;
   end
 
-  // Lane readiness through resets and the tag sweep
+  // Lane readiness through resets, invalidations and their tag sweeps
   always @(posedge clk) begin
+    longint since_invalidate;
     if (checking) begin
-      if (|reset_history[SWEEP_MIN-1:1] && lane_req_ready != 16'd0)
-        fail($sformatf("lane_req_ready %04h high during a reset or within %0d cycles after it",
-                       lane_req_ready, SWEEP_MIN));
-      if (reset_history[0])
-        ready_seen = '0;
-      ready_seen |= lane_req_ready;
-      if (reset_history[SWEEP_MAX-1] && reset_history[SWEEP_MAX-2:0] == '0 && ready_seen != 16'hFFFF)
-        fail($sformatf("lane_req_ready %04h: some lanes did not rise within %0d cycles of a reset",
-                       ready_seen, SWEEP_MAX));
+      if (|reset_history[READY_RISE-2:1] && lane_req_ready != 16'd0)
+        fail($sformatf("lane_req_ready %04h high during a reset or its tag sweep", lane_req_ready));
+      if (reset_history[READY_RISE-1] && reset_history[READY_RISE-2:0] == '0
+          && lane_req_ready != 16'hFFFF)
+        fail($sformatf("lane_req_ready %04h not high in cycle u+%0d after a reset", lane_req_ready,
+                       READY_RISE));
+      since_invalidate = cycle - axi.invalidate_start;
+      if (since_invalidate >= 4 && since_invalidate < INVALIDATE_READY_RISE && lane_req_ready != 16'd0)
+        fail($sformatf("lane_req_ready %04h high during the invalidation sweep", lane_req_ready));
+      if (since_invalidate == INVALIDATE_READY_RISE && lane_req_ready != 16'hFFFF)
+        fail($sformatf("lane_req_ready %04h not high in cycle p+%0d after an invalidation",
+                       lane_req_ready, INVALIDATE_READY_RISE));
     end
   end
 
@@ -279,6 +281,7 @@ module dfu_tb;
     .checking    (checking),
     .cfg_clken   (cfg_clken),
     .cfg_rst_n   (cfg_rst_n),
+    .reset_busy  (|reset_history[READY_RISE-2:0]),
     .heap_config (heap_config),
     .awvalid     (axi_awvalid),
     .awready     (axi_awready),
@@ -350,7 +353,7 @@ module dfu_tb;
     while (lane_req_ready != 16'hFFFF) begin
       step();
       waited++;
-      if (waited > SWEEP_MAX + 16)
+      if (waited > READY_RISE + 16)
         fail($sformatf("lane_req_ready %04h never rose after a reset", lane_req_ready));
     end
   endtask
@@ -414,8 +417,6 @@ module dfu_tb;
     axi.read(REG_CTRL, READ_EXPECT, 32'h1, 32'hFFFF_FFFF);
     axi.read(REG_STATUS, READ_EXPECT, 32'h1, 32'h1);
     wait_axi();
-    if (lane_req_ready != 16'd0)
-      fail($sformatf("lane_req_ready %04h high during the invalidation sweep", lane_req_ready));
     polls = 0;
     do begin
       read_word(REG_CTRL, value);
@@ -446,7 +447,7 @@ module dfu_tb;
     axi.read(REG_SAMPLER_BASE_LO);
     axi.read(REG_SAMPLER_BASE_HI);
     axi.read(REG_SAMPLER_COUNT);
-    axi.read(REG_CTRL, READ_EXPECT, 32'h0);
+    axi.read(REG_CTRL);
     wait_axi();
   endtask
 
@@ -1004,7 +1005,7 @@ module dfu_tb;
 
     // Reset values, with the tag sweep still running
     axi.read(REG_STATUS, READ_EXPECT, 32'h1, 32'h1);
-    axi.read(REG_CTRL, READ_EXPECT, 32'h0);
+    axi.read(REG_CTRL, READ_EXPECT, 32'h1);
     wait_axi();
     wait_lanes_ready();
     texel.mode = BEATS_BURST;
