@@ -67,10 +67,12 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # plus 40 ps for the top's port buffer and the few um from the die edge to
 # the slice's lane edge.
 #
-# Misses, fills, configuration, reset and scan come from the north band, up
-# to about 260 um away for a southern slice. The top takes 600 ps of them
-# (the staging macro's 240 ps read included), and the slice's outputs to the
-# north band get 300 ps inside the slice. slice_index is tied at the top.
+# Misses, fills, configuration and reset come from the north band, up to
+# about 260 um away for a southern slice. Registers there (configuration,
+# reset, the miss arbiter's ready) reach the slice 300 ps after the clock.
+# Fills leave the staging macro's 240 ps read and arrive at 600 ps, as do
+# the scan ports from the die edge. The slice's outputs to the north band
+# get 300 ps inside the slice. slice_index is tied at the top.
 
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
@@ -99,15 +101,29 @@ set_input_delay  {*}$core_clock -min 0   $neighbour_in
 
 # Misses and fills
 set miss_out [get_ports {miss_valid miss_sampler miss_set[*] miss_tag[*] miss_entry[*] fill_ready}]
-set fill_in [get_ports {miss_ready fill_valid fill_entry[*] fill_data[*]}]
+set fill_in [get_ports {fill_valid fill_entry[*] fill_data[*]}]
 set_output_delay {*}$core_clock -max 640 $miss_out
 set_output_delay {*}$core_clock -min 0   $miss_out
 set_input_delay  {*}$core_clock -max 600 $fill_in
 set_input_delay  {*}$core_clock -min 0   $fill_in
 
-# Configuration, reset, scan and index
-set control_in [get_ports {cfg_* rst_n scan_en scan_in[*] slice_index[*]}]
-set_input_delay  {*}$core_clock -max 600 $control_in
+# Configuration, reset, miss grant and index
+set control_in [get_ports {cfg_* rst_n miss_ready slice_index[*]}]
+set_input_delay  {*}$core_clock -max 300 $control_in
 set_input_delay  {*}$core_clock -min 0   $control_in
+
+# Scan
+set scan_ports [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_clock -max 600 $scan_ports
+set_input_delay  {*}$core_clock -min 0   $scan_ports
 set_output_delay {*}$core_clock -max 600 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Exceptions
+# ----------------------------------------------------------------------------
+
+# slice_index is tied to a constant at the top, so no transition ever
+# leaves it. Without this, the lane-order swap that it selects at the
+# outputs would be timed as a port-to-port path of 600 + 690 ps.
+set_false_path -from [get_ports {slice_index[*]}]
