@@ -19,9 +19,10 @@ Item   Failing case                            Severity  Fix                    
 R1     With a full window, two landing         Serious   At most one request of each lane      ``+test=directed``, directed case
        requests of one lane enter it in one              enters a window per cycle.            r1_window_full, and the end-of-run check
        cycle. The credit vector returns one                                                    that each idle lane can send C
-       bit per lane, so the lane loses a                                                       back-to-back requests to every bank.
-       credit and hangs under the                                                              Credits in both protocol models (``make
-       distinct-line workload.                                                                 model``).
+       bit per lane, so the lane loses a                                                       back-to-back requests to every bank. The
+       credit and hangs under the                                                              message model (``make model``) checks
+       distinct-line workload.                                                                 that credits are conserved, but not this
+                                                                                               case cycle by cycle.
 
 R2     Gating texel stage 2 by                 Serious   Stage 2 is gated by the stage-1       ``+test=texel_axi`` (single beats, gaps
        ``texel_in_valid`` loses or repeats               valid, the valid flops are not        and bursts, across a core reset).
@@ -32,10 +33,13 @@ R2     Gating texel stage 2 by                 Serious   Stage 2 is gated by the
        stale descriptor after reset.
 
 R3     An out-of-bounds request took a bank    Serious   The request takes no credit, and its  ``+test=directed``, directed case
-       credit that never came back and a slot            slot is marked filled and belongs to  r3_oob_between (an out-of-bounds handle
-       tied to a bank. The bank's next                   no bank.                              between two in-bounds handles to one
-       broadcast filled the slot and the lane                                                  bank on one lane). ``+test=random`` with
-       hung.                                                                                   out-of-bounds handles mixed in.
+       credit that never came back and a slot            slot is marked filled and belongs to  r3_out_of_bounds (out-of-bounds handles
+       tied to a bank. The bank's next                   no bank.                              between in-bounds handles to one bank on
+       broadcast filled the slot and the lane                                                  one lane) and model case
+       hung.                                                                                   lane_out_of_bounds_between.
+                                                                                               ``+test=random`` with out-of-bounds
+                                                                                               handles mixed in. The message model's
+                                                                                               fault run (``make -C model faults``).
 
 R4     A configuration reset alone reset the   Serious   A configuration reset alone flushes   ``+test=resets`` (configuration reset
        stale-fill state, so a fill in flight             the core as a core reset does. The    with misses outstanding, then the heap
@@ -75,11 +79,12 @@ R9     Two credits sustain one request per     Serious   A register added in the
        cycles and the merged workload falls              register came with C = 3.             streaming to one bank, taken in every
        to about 15.2 handles per cycle.                                                        cycle).
 
-R10    A delivered lookup that missed          Serious   The cancel applies to whatever the    The bank-pipeline model (``make
-       cancelled only the next pick, so a                bank broadcasts in the next cycle, a  model``). ``+test=directed``, directed
-       fill write in the next cycle delivered            pick or a fill, and the lane's queue  case r10_fill_after_miss.
-       another line to that lane and two                 is restored.
-       descriptors were swapped. Found twice.
+R10    A delivered lookup that missed          Serious   The cancel applies to whatever the    The bank model (``make model``) and its
+       cancelled only the next pick, so a                bank broadcasts in the next cycle, a  fault run (``make -C model faults``).
+       fill write in the next cycle delivered            pick or a fill, and the lane's queue  ``+test=directed``, directed case
+       another line to that lane and two                 is restored.                          r10_fill_after_miss and model case
+       descriptors were swapped. Found twice.                                                  bank_fill_after_cancelled_pick, with
+                                                                                               four lines in one set.
 
 R11    With four admissions per cycle,         Serious   An entry holds a line and a lane      ``+test=workload`` with the 13/1/1/1 and
        sixteen handles in four lines split               mask, every landing head of an        7/3/3/3 splits.

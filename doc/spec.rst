@@ -140,8 +140,14 @@ contains no tag compare.
 Each cycle up to four lines are admitted from the landing heads. The oldest
 landing head opens an entry and every other landing head for the same line
 joins it in the same cycle. Sixteen requests for one line therefore enter one
-entry in one cycle, however the lanes are split between the banks. The order
-among heads that landed in the same cycle is free.
+entry in one cycle, however the lanes are split between the banks. A landing
+head joins only an entry opened at the same edge. A request for a line that
+already has an entry opens a new one, and its same-line row is written by
+comparing its line with every valid entry. A new entry is younger than every
+entry already in the window, and the order among entries opened at one edge is
+free. Only entries that are free before an edge are allocated at it, so an
+entry freed at an edge can be reused from the next. At most one request of
+each lane is admitted at an edge, and its credit bit is set at the same edge.
 
 Each bank also keeps, for each lane, a 4-deep queue of the indices of the
 entries that hold that lane's requests, in arrival order. Its head is the
@@ -154,11 +160,23 @@ and its landing queue and credits hold it back.
 Each cycle the pick selects the oldest eligible entry and merges every eligible
 entry for the same line. An entry is eligible if it is queued, or if it is
 parked and at least one of its lanes is at the head of that lane's queue. The
-lanes of the merged entries that are at their queue heads are delivered. The
-broadcast mask carries one bit for each of them, their queues advance, and
-their bits leave the entries' masks. An entry with an empty mask is freed. The
-other lanes of a merged entry are looked up but not delivered. A hit parks the
-entry for them and a miss makes it wait for its fill.
+lanes of the merged entries that are at their queue heads are delivered, and
+the broadcast mask carries one bit for each of them. The other lanes of a
+merged entry are looked up but not delivered.
+
+For a pick registered at edge e, the entry and queue updates are as follows.
+
+* The picked entries are in flight from e and are not eligible meanwhile.
+* The head of each delivered lane advances at e. Its queue slot stays occupied
+  until the lookup result is known at e+1, and the admission test counts it as
+  occupied, so a restore always finds its slot.
+* On a hit at e+1, each delivered lane's bit is cleared in the one entry that
+  was at that lane's head. A merged pick can hold two entries of one lane for
+  the same line, and the younger one keeps its bit. A picked entry whose mask
+  is then empty is freed, and every other picked entry is parked.
+* On a miss at e+1, every picked entry waits for its fill with all its lane
+  bits kept, and the head of each delivered lane moves back to the missed
+  entry.
 
 A bank therefore delivers each lane's requests in the order in which they
 entered its window, and never two for one lane in one cycle. A lane may still
@@ -172,35 +190,81 @@ signal (``pick_enable``), where the first ECO adds its stall term.
 5 Lookup, misses and fills
 ==========================
 
-All six SRAMs of a bank share one address, so a bank cycle is a lookup, a fill
-write or a step of a tag sweep. A lookup reads the set in both image ways and
-the sampler way, compares the tags and selects the data. The image store is
-two-way set associative and the sampler store direct mapped. A hit broadcasts
-the line and updates the set's replacement bit, which is held in flip-flops
-(256 per bank) and points at the least recently used image way.
+5.1 Bank cycle
+--------------
 
-A miss sends one request to the top unless an entry for the same line is
-already waiting, and its entries wait. Because a lane's queue advances at the
-pick, before the tag compare, a delivered lookup that misses is cancelled. The
-lane's queue is restored, the entry waits for its fill, and the bank clears
-that lane's bit in whatever it broadcasts in the next cycle, the result of a
-pick or of a fill write. The cancelled request is delivered later, in order.
-This is the only speculation in the pipeline.
+All six SRAMs of a bank share one address, so a bank cycle is a lookup, a fill
+write or a step of a tag sweep. At each edge e outside a sweep the bank
+registers one operation into its lookup stage, chosen as shown below.
+
+==========  ========================  ========================================
+Operation   SRAMs at e                Condition in the cycle before e
+==========  ========================  ========================================
+Pick        Read of the picked set    At least one entry is eligible
+Fill write  Write of tag and data     No entry is eligible and the fill
+            into the replaced way     register is full
+None        Idle                      Otherwise
+==========  ========================  ========================================
+
+The lookup stage compares the tags in the cycle after e, and the broadcast
+register is loaded at e+1. A lookup reads the set in both image ways and the
+sampler way and selects the data. The image store is two-way set associative
+and the sampler store direct mapped. A hit updates the set's replacement bit,
+which is held in flip-flops (256 per bank) and points at the least recently
+used image way.
+
+5.2 Misses and the cancel
+-------------------------
+
+A lookup that misses sends one miss, for its oldest picked entry, unless an
+entry of its line was already waiting before the edge. That entry is the miss
+requester. Its index goes to the top as ``miss_entry`` and returns in
+``l2_req_id`` and ``fill_entry``. The requester stays waiting until the fill
+that names it is written, so a window index is never reused while its miss is
+outstanding, and every waiting entry has a waiting requester of its line.
+
+Because a lane's queue advances at the pick, before the tag compare, a
+delivered lookup that misses must be cancelled. The operation registered at
+e+1, a pick or a fill write, drops from its delivery mask every lane in the
+delivery mask of a lookup that misses at e+1. Those lanes' queues do not
+advance, and the entries of that operation keep their bits. The cancelled
+request is delivered later, in order. This is the only speculation in the
+pipeline, and its late term is an AND of the next delivery mask with the
+inverse of the missed lookup's mask.
+
+5.3 Fills
+---------
 
 A fill arrives from the top with its window entry and data and is held in a
-one-entry fill register. In revision A the fill is written in the first bank
-cycle without an eligible pick. It replaces the least recently used image way,
-or the sampler line of its set. The fill write also broadcasts the data to the
-lanes of the waiting entries of its line that are at their queue heads, with
-the same cancellation, and those entries become parked for their other lanes.
-A lookup that compares its tags in the cycle of a fill write to its own line,
-or that read the SRAMs before that write, takes the fill's data. A fill for a
-line with no waiting entry is written and not broadcast.
+one-entry fill register. In revision A the fill is written at the first edge
+without an eligible pick. A fill write at edge e serves the entries of the
+fill's line that were waiting before e, and the line is taken from the entry
+named by ``fill_entry``. Each lane at its queue head on a served entry, and not
+cancelled, is delivered, its bit is cleared and its queue slot is released at
+e. Each served entry then becomes parked, or is freed if its mask is empty. A
+fill write cannot miss. If none of the served lanes is at its queue head, the
+broadcast mask is empty and the entries are parked.
+
+The fill writes the way named by the set's replacement bit, or the sampler line
+of its set, and points the bit at the other way. When a hit and a fill write
+update one set's bit at the same edge, the fill's update is kept, which affects
+the hit rate only. The broadcast register is loaded at e+1 from a copy of the
+fill data held in the lookup stage, so the fill register is free from e and
+``fill_ready`` rises in the next cycle. A fill of a line that is already
+present cannot occur, because only one miss per line is outstanding.
+
+A lookup that compares its tags in the cycle before e, while the fill write of
+its own line is registered at e, hits and takes the fill's data (the fill
+bypass). It does not update the replacement bit. The compare is between the
+lookup's line and the line of the entry named by the fill register.
 
 Note that in revision A a bank that has an eligible pick in every cycle never
 writes its fill. The fill then holds the fill register, and later fills for
 that bank wait in the staging. The first ECO lets a fill that has waited 16
 cycles take the bank's next cycle ahead of the pick.
+
+5.4 Sweep and broadcast
+-----------------------
 
 After a reset, and after a write of 1 to CTRL.INVALIDATE, each bank sweeps its
 256 sets, one per cycle, writing invalid tags. Lookups and fill writes wait for
@@ -217,7 +281,8 @@ Each lane has a return buffer of R slots, 10 as planned. A slot is taken when a
 request is accepted and freed when its descriptor is accepted. Each slot
 records the bank of its request, or that the request is out of bounds and the
 slot already filled. When the broadcast of bank b carries the lane's bit, the
-lane writes the data into its oldest slot for bank b that has no data. Up to
+lane writes the data into its oldest slot for bank b that has no data. Such a
+slot always exists, and the models check it. Up to
 four slots of one lane can be written in one cycle. The head slot, once it has
 data, is unpacked into the 160-bit format, and an out-of-bounds slot gives the
 null descriptor. The descriptor leaves from a clock-gated register, held until
@@ -515,15 +580,90 @@ top of 14,000 cells make about 148,000 cells against the requirements' 118,000
 14 Protocol models
 ==================
 
-The window, fill and return-buffer protocol is model-checked in Murphi before
-its RTL is written (``make model``). One model covers the messages between
-lanes, banks, staging and L2. The other covers one bank's pipeline cycle by
-cycle, with its window, tags, fill register, cancellation and bypass. Both run
-at 2 lanes, 1 or 2 banks, 2 sets, 2 image ways and a 3-entry window, and check
-data, per-lane order, credits and freedom from deadlock. The cases of the
-design review are among them: a fill broadcast in the cycle after a delivered
-miss, a lookup racing a fill of its line, and out-of-bounds requests between
-in-bounds ones. Their results are not yet recorded here.
+14.1 Coverage
+-------------
+
+The window, fill and return-slot protocol was model-checked in Murphi before
+its RTL was written. Two models run under ``make model`` outside CI, and
+``make -C model faults`` puts each fault of section 14.2 back into a copy of
+its model and requires the checker to find it. The message model covers
+requests, credits, misses, staging, fills and broadcasts between lanes, banks
+and L2. The bank model covers one bank cycle by cycle, with its window entries,
+older-than and same-line relations, lane queues, tags, replacement bits, fill
+register, cancel and bypass. Both check the data of every descriptor, per-lane
+order, request conservation and freedom from hangs. The message model also
+checks that credits are conserved and that an idle lane holds all of them.
+
+The sizes and results are listed below, from runs with 2 verifier threads.
+
+=======  ==============================================  ========  =======  =========================
+Model    Size                                            States    Time     Result
+=======  ==============================================  ========  =======  =========================
+Message  2 lanes, 2 banks, 3-entry windows, lane queues  735,729   51 s     No error, liveness proved
+         2 deep, 1 credit per lane and bank, 2 return
+         slots per lane, 2 staging entries, 2 lines per
+         bank
+Bank     1 bank, 2 lanes, 3-entry window, lane queues 3  561,936   109 s    No error, every state
+         deep, 1 set of 2 ways, 4 lines in that set,                        drains within 40 edges
+         lane 0 with 3 slots and any line, lane 1 with
+         1 slot and 2 of the lines
+=======  ==============================================  ========  =======  =========================
+
+``make model`` takes about 3 minutes in all. The liveness check of rumur did
+not finish for the bank model, so that model runs each state forward with no
+new requests and every fill returned at once, and requires every request to be
+answered within 40 edges.
+
+14.2 Findings
+-------------
+
+The faults put back and what the checker reports are listed below. Each
+counterexample is a directed case in the testbench's ``+test=directed`` run.
+
+==========================================  =======  ==========================  ==================================
+Fault put back                              Model    Found as                    Directed case
+==========================================  =======  ==========================  ==================================
+Cancel applies to the next pick only (R10)  Bank     Descriptors out of order    bank_fill_after_cancelled_pick
+No fill bypass                              Bank     Hang                        bank_lookup_races_fill
+Out-of-bounds request takes a credit (R3)   Message  Credit never returned       lane_out_of_bounds_between
+==========================================  =======  ==========================  ==================================
+
+The swap of finding R10 needs one lane with three requests in the bank and
+four lines in one set, and the bank model was enlarged to four lines to reach
+it. Lane 0 asks for A, C, A and D and lane 1 for B, all in set 0. The fill of
+A serves lane 0, and its second A hits and is parked behind the waiting C. The
+fill of C then evicts A, and lane 0's head becomes the parked A entry. That
+lookup misses, and in the next cycle the fill of D finds lane 0 at the D entry
+and would deliver D ahead of A. The cancel of section 5.2 removes lane 0 from
+that fill broadcast. A testbench case with only three tags in one set cannot
+reach the swap.
+
+The fill bypass of section 5.3 is required. Without it, a lookup that read the
+SRAMs before the fill write of its own line misses and sends no miss, because
+the entries that the fill serves still count as waiting. Those entries are then
+parked by the fill, and the lookup's entries wait with no miss outstanding and
+hang. Serving the missed lookup's entries in the fill write itself also passes,
+but it puts the compare result into the entry update of the same cycle, so the
+bypass is kept.
+
+With the rules of sections 4 and 5 neither model finds an error at its size.
+
+14.3 What the models leave out
+------------------------------
+
+The models were cut down to finish within five minutes. Left out are:
+
+* samplers, the second set of the bank model, and sets and ways in the message
+  model, where any cached line may be evicted at any moment;
+* resets, the tag sweep and invalidation, so findings R4 and R5 are covered by
+  the testbench only;
+* the credit counters in the bank model, so the lost credit of finding R1 is
+  not checked cycle by cycle;
+* a full lane queue, descriptor back-pressure, and the order between landing
+  heads and between banks at the top;
+* starvation of a fill in revision A (section 5.3), which the drain check hides
+  by stopping new requests;
+* the full sizes of 24 entries, 16 lanes, 4 banks and 64 staging entries.
 
 15 Revisions
 ============
