@@ -5,12 +5,14 @@
 module dfu_slice #(
   parameter WINDOW_DEPTH = 24,
   parameter RETURN_SLOTS = 10,
-  parameter CREDITS      = 2
+  parameter CREDITS      = 3
 ) (
   input  wire           clk,
   input  wire           rst_n,
   input  wire           scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [7:0]     scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output wire [7:0]     scan_out,
   input  wire [1:0]     slice_index,
 
@@ -49,9 +51,11 @@ module dfu_slice #(
 
   // broadcasts and credits
   output wire [143:0]   bcast_out,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [143:0]   bcast_in_h,
   input  wire [143:0]   bcast_in_v,
   input  wire [143:0]   bcast_in_d,
+  /* verilator lint_on UNUSEDSIGNAL */
   output wire [15:0]    credit_out,
   input  wire [15:0]    credit_in_h,
   input  wire [15:0]    credit_in_v,
@@ -74,5 +78,188 @@ module dfu_slice #(
   input  wire [31:0]    cfg_sampler_count,
   input  wire           cfg_invalidate
 );
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  reg rst_q;
+
+  always @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  // ==========================================================================
+  // Lanes in relative order
+  // ==========================================================================
+
+  // Relative lane 4g+k is lane k of source g (0 own, 1 vertical,
+  // 2 horizontal, 3 diagonal), so the request buses reach the bank in fixed
+  // positions and only the credit and broadcast masks are reordered.
+  wire [15:0]  source_valid;
+  wire [15:0]  source_bank_match;
+  wire [15:0]  source_sampler;
+  wire [127:0] source_set;
+  wire [351:0] source_tag;
+  wire [15:0]  bank_credit;
+  wire [143:0] bank_bcast;
+  wire         tags_ready;
+  integer      lane;
+
+  assign source_valid   = {req_in_d_valid, req_in_h_valid, req_in_v_valid, req_out_valid};
+  assign source_sampler = {req_in_d_sampler, req_in_h_sampler, req_in_v_sampler, req_out_sampler};
+  assign source_set     = {req_in_d_set, req_in_h_set, req_in_v_set, req_out_set};
+  assign source_tag     = {req_in_d_tag, req_in_h_tag, req_in_v_tag, req_out_tag};
+
+  genvar k;
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_bank_match
+      assign source_bank_match[k]      = req_out_bank[2*k +: 2] == slice_index;
+      assign source_bank_match[4 + k]  = req_in_v_bank[2*k +: 2] == slice_index;
+      assign source_bank_match[8 + k]  = req_in_h_bank[2*k +: 2] == slice_index;
+      assign source_bank_match[12 + k] = req_in_d_bank[2*k +: 2] == slice_index;
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Bank
+  // ==========================================================================
+
+  dfu_bank #(
+    .WINDOW_DEPTH (WINDOW_DEPTH),
+    .CREDITS      (CREDITS)
+  ) u_bank (
+    .clk          (clk),
+    .rst_n        (rst_q),
+    .scan_en      (scan_en),
+    .bank_index   (slice_index),
+    .req_valid    (source_valid & source_bank_match),
+    .req_sampler  (source_sampler),
+    .req_set      (source_set),
+    .req_tag      (source_tag),
+    .credit       (bank_credit),
+    .bcast        (bank_bcast),
+    .miss_valid   (miss_valid),
+    .miss_ready   (miss_ready),
+    .miss_sampler (miss_sampler),
+    .miss_set     (miss_set),
+    .miss_tag     (miss_tag),
+    .miss_entry   (miss_entry),
+    .fill_valid   (fill_valid),
+    .fill_ready   (fill_ready),
+    .fill_entry   (fill_entry),
+    .fill_data    (fill_data),
+    .invalidate   (cfg_invalidate),
+    .tags_ready   (tags_ready)
+  );
+
+  // credits and broadcast mask in global lane order
+  wire [15:0] bank_mask;
+  reg  [15:0] global_credit;
+  reg  [15:0] global_mask;
+
+  assign bank_mask = bank_bcast[143:128];
+
+  always @(*) begin
+    for (lane = 0; lane < 16; lane = lane + 1) begin
+      global_credit[lane] = bank_credit[lane[3:0] ^ {slice_index, 2'b00}];
+      global_mask[lane]   = bank_mask[lane[3:0] ^ {slice_index, 2'b00}];
+    end
+  end
+
+  assign credit_out = global_credit;
+  assign bcast_out  = {global_mask, bank_bcast[127:0]};
+
+  // ==========================================================================
+  // Own lanes
+  // ==========================================================================
+
+  // the top byte of a line is never used by a lane
+  wire [479:0] source_data;
+  wire [15:0]  mask_in_v;
+  wire [15:0]  mask_in_h;
+  wire [15:0]  mask_in_d;
+
+  assign mask_in_v   = bcast_in_v[143:128];
+  assign mask_in_h   = bcast_in_h[143:128];
+  assign mask_in_d   = bcast_in_d[143:128];
+  assign source_data = {bcast_in_d[119:0], bcast_in_h[119:0], bcast_in_v[119:0], bank_bcast[119:0]};
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_lane
+      localparam [1:0] OWN = k;
+      wire [3:0] global_lane;
+      wire [3:0] credit_return;
+      wire [3:0] delivered;
+      wire       slot_take;
+      wire [1:0] slot_source;
+      wire       slot_out_of_bounds;
+      wire       slot_sampler;
+      wire       descriptor_taken;
+
+      assign global_lane   = {slice_index, OWN};
+      assign credit_return = {credit_in_d[global_lane],
+                              credit_in_h[global_lane],
+                              credit_in_v[global_lane],
+                              bank_credit[k]};
+      assign delivered     = {mask_in_d[global_lane],
+                              mask_in_h[global_lane],
+                              mask_in_v[global_lane],
+                              bank_mask[k]};
+
+      dfu_lane_intake #(
+        .RETURN_SLOTS (RETURN_SLOTS),
+        .CREDITS      (CREDITS)
+      ) u_intake (
+        .clk                (clk),
+        .rst_n              (rst_q),
+        .slice_index        (slice_index),
+        .tags_ready         (tags_ready),
+        .lane_req_valid     (lane_req_valid[k]),
+        .lane_req_ready     (lane_req_ready[k]),
+        .lane_req_handle    (lane_req_handle[32*k +: 32]),
+        .lane_req_sampler   (lane_req_sampler[k]),
+        .image_count        (cfg_image_count),
+        .sampler_count      (cfg_sampler_count),
+        .credit_return      (credit_return),
+        .descriptor_taken   (descriptor_taken),
+        .slot_take          (slot_take),
+        .slot_source        (slot_source),
+        .slot_out_of_bounds (slot_out_of_bounds),
+        .slot_sampler       (slot_sampler),
+        .req_valid          (req_out_valid[k]),
+        .req_bank           (req_out_bank[2*k +: 2]),
+        .req_set            (req_out_set[8*k +: 8]),
+        .req_tag            (req_out_tag[22*k +: 22]),
+        .req_sampler        (req_out_sampler[k])
+      );
+
+      dfu_return_buffer #(
+        .RETURN_SLOTS (RETURN_SLOTS)
+      ) u_return (
+        .clk                (clk),
+        .rst_n              (rst_q),
+        .scan_en            (scan_en),
+        .slot_take          (slot_take),
+        .slot_source        (slot_source),
+        .slot_out_of_bounds (slot_out_of_bounds),
+        .slot_sampler       (slot_sampler),
+        .delivered          (delivered),
+        .source_data        (source_data),
+        .lane_desc_valid    (lane_desc_valid[k]),
+        .lane_desc_ready    (lane_desc_ready[k]),
+        .lane_desc_data     (lane_desc_data[160*k +: 160]),
+        .descriptor_taken   (descriptor_taken)
+      );
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Scan
+  // ==========================================================================
+
+  // Chains are stitched in the netlist, so the RTL leaves scan_in unread.
+  assign scan_out = 8'd0;
 
 endmodule

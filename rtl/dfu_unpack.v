@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dfu_unpack (
-  input  wire [127:0] line,
+  input  wire [119:0] line,
   input  wire         sampler,
   input  wire         out_of_bounds,
   output reg  [159:0] descriptor
@@ -18,18 +18,18 @@ module dfu_unpack (
   wire [14:0]  height;
   wire [11:0]  depth;
   wire [4:0]   mip_levels;
-  wire [14:0]  pitch_units;
+  wire [13:0]  pitch_units;
 
   assign width       = {1'b0, line[53:40]} + 15'd1;
   assign height      = {1'b0, line[67:54]} + 15'd1;
   assign depth       = {1'b0, line[78:68]} + 12'd1;
   assign mip_levels  = {1'b0, line[82:79]} + 5'd1;
-  assign pitch_units = {1'b0, line[107:94]} + 15'd1;
+  assign pitch_units = line[107:94] + 14'd1;
 
-  // the pitch in bytes keeps its low 20 bits
+  // the pitch in bytes keeps its low 20 bits, so the count wraps at 14 bits
   assign image_body = {20'd0,
                        line[119:108],
-                       pitch_units[13:0], 6'd0,
+                       pitch_units, 6'd0,
                        line[93:91],
                        line[90:83],
                        mip_levels,
