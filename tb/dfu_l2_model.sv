@@ -120,6 +120,17 @@ module dfu_l2_model (
     return count;
   endfunction
 
+  // Let the oldest held fill of a line through at a given cycle
+  function automatic bit release_one(logic [39:0] address, longint due_cycle);
+    foreach (owed[index])
+      if (owed[index].address == address && !owed[index].released) begin
+        owed[index].released  = 1;
+        owed[index].due_cycle = due_cycle;
+        return 1;
+      end
+    return 0;
+  endfunction
+
   function automatic void release_all();
     foreach (owed[index]) begin
       owed[index].released  = 1;

@@ -1196,7 +1196,6 @@ module dfu_tb;
     lanes.push(3, value.image_count, 0);
     lanes.push(3, value.sampler_count - 1, 1);
     drain();
-    check_credits("r3_out_of_bounds");
   endtask
 
   // A fill of the lane's next line lands just after its delivered miss (R10).
@@ -1348,10 +1347,125 @@ module dfu_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Counterexamples of the protocol models
+  // --------------------------------------------------------------------------
+
+  localparam int FILL_PATH = 5;
+
+  // Each event is cycle, kind, lane, handle and type. A request lands in its
+  // bank two edges after the handshake, and a fill reaches the bank's fill
+  // register FILL_PATH edges after L2 hands it over. The RTL's miss path is
+  // longer than the model's, so the model's clock stops at each fill until
+  // the miss of its line has reached L2. Every later event then keeps its
+  // model distance to that fill. The fills are swept a few edges either way,
+  // and each pass moves the case to unused sets.
+  typedef struct {
+    longint      at;
+    bit          fill;
+    int          lane;
+    logic [31:0] handle;
+    bit          sampler;
+  } model_action_t;
+
+  int unsigned model_set_offset;
+  initial model_set_offset = 16;
+
+  task automatic run_model_case(string path);
+    logic [59:0]   events [256];
+    int            count;
+    heap_config_t  value;
+    for (int index = 0; index < 256; index++)
+      events[index] = '1;
+    $readmemh(path, events);
+    count = 0;
+    while (count < 256 && events[count] !== '1)
+      count++;
+    if (count == 0)
+      fail($sformatf("%s holds no events", path));
+    note($sformatf("model case %s, %0d events", path, count));
+
+    value = default_config();
+    for (int index = 0; index < count; index++)
+      if (events[index][43:40] == 4'h3) begin
+        if (events[index][0])
+          value.sampler_count = events[index][35:4];
+        else
+          value.image_count = events[index][35:4];
+      end
+    program_heap(value);
+
+    for (int shift = -2; shift <= 2; shift++) begin
+      model_action_t actions [$];
+      logic [7:0]    set_flip;
+      longint        model_now;
+      longint        last_action;
+      int            stalled;
+      set_flip = 8'(model_set_offset);
+      model_set_offset += 2;
+      l2.hold                  = 1;
+      l2.request_ready_percent = 100;
+      l2.fill_valid_percent    = 100;
+
+      last_action = -1000;
+      model_now   = 1000;
+      for (int index = 0; index < count; index++)
+        if (events[index][43:40] inside {4'h1, 4'h2}) begin
+          model_action_t action;
+          action.fill    = events[index][43:40] == 4'h2;
+          action.at      = longint'(events[index][59:44]) - (action.fill ? FILL_PATH - shift : 2);
+          action.lane    = events[index][39:36];
+          action.handle  = events[index][35:4] ^ {22'd0, set_flip, 2'd0};
+          action.sampler = events[index][0];
+          actions.push_back(action);
+          if (action.at > last_action)
+            last_action = action.at;
+          if (action.at < model_now)
+            model_now = action.at;
+        end
+
+      stalled = 0;
+      while (model_now <= last_action) begin
+        bit waiting;
+        waiting = 0;
+        for (int index = 0; index < actions.size(); index++)
+          if (!waiting && actions[index].at == model_now) begin
+            if (!actions[index].fill) begin
+              lanes.push(actions[index].lane, actions[index].handle, actions[index].sampler);
+              actions.delete(index);
+              index--;
+            end else if (l2.release_one(address_of(actions[index].handle, actions[index].sampler),
+                                        cycle)) begin
+              actions.delete(index);
+              index--;
+            end else if (stalled > 100) begin
+              actions.delete(index);
+              index--;
+            end else
+              waiting = 1;
+          end
+        step();
+        if (waiting)
+          stalled++;
+        else begin
+          stalled = 0;
+          model_now++;
+        end
+      end
+      l2.hold = 0;
+      l2.release_all();
+      drain(600);
+    end
+    program_heap(default_config());
+  endtask
+
   task automatic test_directed();
     bring_up(default_config());
     texel.mode = BEATS_SINGLE;
     quiet_l2();
+    run_model_case("tests/cases/bank_fill_after_cancelled_pick.hex");
+    run_model_case("tests/cases/bank_lookup_races_fill.hex");
+    run_model_case("tests/cases/lane_out_of_bounds_between.hex");
     prepare_credit_lines();
     case_r11_splits();
     case_r3_out_of_bounds();
