@@ -550,31 +550,34 @@ area. The function is kept.
 -------------------
 
 The requirements estimate 26,000 cells per slice and 14,000 at the top. A
-bottom-up count of the slice with W = 24 and C = 3, shown below, comes to
-about 33,600 cells and 6,540 um2. All figures in the table are estimates.
+bottom-up count of the slice with W = 24 and C = 3, shown below, comes to about
+32,700 cells and 6,360 um2. A return slot keeps 120 bits of its line, because
+an image descriptor ignores bits [127:120] and a sampler uses [63:0]. All
+figures in the table are estimates.
 
 ===================================================  ========  ==========
 Part                                                 Cells     Area (um2)
 ===================================================  ========  ==========
-Return-buffer data, 4 lanes x 10 slots x 128 bits    5,100     1,490
+Return-slot data, 4 lanes x 10 slots x 120 bits      4,800     1,400
 Landing queues, 16 lanes x 3 entries x 31 bits       1,500     440
 Window entries and matrices                          1,800     520
 Descriptor, intake, lane-queue and other flip-flops  2,200     640
-Four-way write selection of the return buffer        10,000    1,500
+Four-way write selection of the return slots         9,400     1,410
 Head reads, admission compares, pick and unpack      13,000    1,950
-Sum                                                  33,600    6,540
+Sum                                                  32,700    6,360
 ===================================================  ========  ==========
 
-Flip-flops are counted at 0.29 um2 (``DFFHQNx1``) and other cells at an
-average of 0.15 um2. The plan's count of 33,000 cells and 6,500 um2 had 2
-credits and 1,000 landing-queue flip-flops, and the third credit adds about
-500 flip-flops and their selection. Replacing each flip-flop with a scan
-flip-flop (0.36 um2) adds about 770 um2 more, which the floorplan takes from
-the measured area after the swap.
+Flip-flops are counted at 0.29 um2 (``DFFHQNx1``) and other cells at an average
+of 0.15 um2. The plan's count of 33,000 cells and 6,500 um2 had 2 credits,
+1,000 landing-queue flip-flops and 128-bit slots. The third credit adds about
+500 flip-flops, and the narrower slots save about 320 flip-flops and 600
+selection cells. Replacing each flip-flop with a scan flip-flop (0.36 um2) adds
+about 770 um2 more, which the floorplan takes from the measured area after the
+swap.
 
 With about 6,500 um2 of cells and 4,565 um2 of macros, 46 % utilization gives
 a core of about 24,100 um2, near 190 x 127 um at 3:2. Four such slices and a
-top of 14,000 cells make about 148,000 cells against the requirements' 118,000
+top of 14,000 cells make about 145,000 cells against the requirements' 118,000
 (estimate).
 
 14 Protocol models
