@@ -208,7 +208,7 @@ module dfu_axi_master (
         fail("an AXI4-Lite output changed at a clk edge that is not a cfg_clk edge");
     end
 
-    // INIT_BUSY as the interface times it; CTRL[0] reads the same bit.
+    // Expected INIT_BUSY, which CTRL[0] also reads
     busy_before = busy_now;
     busy_now    = reset_busy || (cycle > invalidate_start && cycle < invalidate_start + 258);
     if (read_active && read_address_taken && cycle == read_address_cycle + 1)

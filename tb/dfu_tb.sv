@@ -147,8 +147,8 @@ module dfu_tb;
   // Reset history
   // --------------------------------------------------------------------------
 
-  // Bit k is set when a reset was sampled at the edge k+1 edges old_value the
-  // current one, which is how the interface times every reset rule.
+  // Bit k is set when a reset was sampled k+1 edges before the current one.
+  // Every reset rule is timed from those edges.
   logic          checking;
   logic [511:0]  reset_history;
   logic [7:0]    both_reset_history;
@@ -311,7 +311,7 @@ module dfu_tb;
   );
 
   // ==========================================================================
-  // Sequencing helpers
+  // Test steps
   // ==========================================================================
 
   function automatic void note(string text);
@@ -480,7 +480,7 @@ module dfu_tb;
     program_heap(value);
   endtask
 
-  // Tags never used old_value, so each such line misses
+  // Tags never used before, so each such line misses
   int unsigned next_fresh_tag;
   initial next_fresh_tag = 22'h100;
 
@@ -851,7 +851,7 @@ module dfu_tb;
     l2.hold = 1;
     step(20);
     if (l2.owed_count() == 0)
-      fail("resets: no fill owed old_value the core reset");
+      fail("resets: no fill owed before the core reset");
     apply_reset(1, 0, 3);
     step(30);
     l2.hold = 0;
@@ -879,7 +879,7 @@ module dfu_tb;
         lanes.push(lane, handles[(lane + count) % 4], samplers[(lane + count) % 4]);
     step(40);
     if (lane_desc_valid != 16'hFFFF)
-      fail($sformatf("resets: descriptors %04h not all waiting old_value the reset", lane_desc_valid));
+      fail($sformatf("resets: descriptors %04h not all waiting before the reset", lane_desc_valid));
     align_to_cfg_phase(0);
     apply_reset(1, 0, 2);
     step(40);
@@ -1063,17 +1063,17 @@ module dfu_tb;
 
     // A write and a read of one register in the same cycle
     for (int count = 0; count < 4; count++) begin
-      logic [31:0] old_value;
+      logic [31:0] previous;
       logic [31:0] written;
-      old_value  = axi.model_value(REG_IMAGE_COUNT);
+      previous = axi.model_value(REG_IMAGE_COUNT);
       written = 32'(random64());
       axi.write(REG_IMAGE_COUNT, written);
       axi.read(REG_IMAGE_COUNT, READ_COLLECT);
       wait_axi();
       value = axi.results[$].data;
-      if (value !== old_value && value !== written)
+      if (value !== previous && value !== written)
         fail($sformatf("AXI read during a write returned %08h, neither %08h nor %08h",
-                       value, old_value, written));
+                       value, previous, written));
       axi.read(REG_IMAGE_COUNT);
       wait_axi();
     end
@@ -1088,7 +1088,7 @@ module dfu_tb;
     mark = cycle;
     make_resident(handles, samplers);
     if (l2.requests_since(mark) != 0)
-      fail("resident lines missed old_value the invalidation");
+      fail("resident lines missed before the invalidation");
     check_status_counters();
     invalidate();
     mark = cycle;

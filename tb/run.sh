@@ -2,10 +2,6 @@
 # ============================================================================
 # run.sh : build and run the testbench with Verilator
 # ============================================================================
-#
-# Usage: tb/run.sh                              every run in design.json
-#        tb/run.sh "+test=random +seed=3" ...      the given runs only
-# DESIGN_FILES replaces the RTL file list of design.json.
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -45,7 +41,7 @@ endmodule
 EOF
 models="$models $out/models/ICGx1_ASAP7_75t_R.v"
 
-# Build
+# Build, with DESIGN_FILES in place of design.json's RTL list if it is set
 design=${DESIGN_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
 bench="tb/dfu_ref_model.sv tb/dfu_lane_driver.sv tb/dfu_scoreboard.sv tb/dfu_l2_model.sv
        tb/dfu_axi_master.sv tb/dfu_texel_agent.sv tb/dfu_tb.sv"
@@ -53,7 +49,7 @@ verilator --binary --timing -j "$threads" --build-jobs "$threads" -Wno-fatal -Wn
   -Wno-style --timescale 1ns/1ps --top-module dfu_tb -Mdir "$out/obj" -o dfu_tb \
   $bench $models $design > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
-# Runs
+# Runs: the arguments, else every run in design.json
 if [ $# -eq 0 ]; then
   python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
     > "$out/runs.txt"
