@@ -26,10 +26,10 @@ module dfu_lane_intake #(
 
   // return slots
   input  wire        descriptor_taken,
-  output wire        slot_take,
-  output wire [1:0]  slot_source,
-  output wire        slot_out_of_bounds,
-  output wire        slot_sampler,
+  output reg         slot_take,
+  output reg  [1:0]  slot_source,
+  output reg         slot_out_of_bounds,
+  output reg         slot_sampler,
 
   // request bus
   output reg         req_valid,
@@ -56,41 +56,45 @@ module dfu_lane_intake #(
   // Intake queue, two entries
   // ==========================================================================
 
-  reg         head_valid;
-  reg         second_valid;
-  reg  [31:0] head_handle;
-  reg  [31:0] second_handle;
-  reg         head_sampler;
-  reg         second_sampler;
+  // The queue is a two-entry ring, so an issue moves only a pointer and the
+  // late credit decision drives few loads.
+  reg  [1:0]  entry_valid;
+  reg  [31:0] entry_handle  [0:1];
+  reg         entry_sampler [0:1];
+  reg         write_pointer;
+  reg         read_pointer;
   wire        accept;
   wire        issue;
+  wire        head_valid;
+  wire [31:0] head_handle;
+  wire        head_sampler;
 
-  assign accept = lane_req_valid && lane_req_ready;
+  assign accept       = lane_req_valid && lane_req_ready;
+  assign head_valid   = entry_valid[read_pointer];
+  assign head_handle  = entry_handle[read_pointer];
+  assign head_sampler = entry_sampler[read_pointer];
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      head_valid   <= 1'b0;
-      second_valid <= 1'b0;
-    end else if (issue) begin
-      head_valid   <= second_valid || accept;
-      second_valid <= second_valid && accept;
-    end else if (accept) begin
-      head_valid   <= 1'b1;
-      second_valid <= head_valid;
+      entry_valid   <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+    end else begin
+      if (accept) begin
+        entry_valid[write_pointer] <= 1'b1;
+        write_pointer              <= !write_pointer;
+      end
+      if (issue) begin
+        entry_valid[read_pointer] <= 1'b0;
+        read_pointer              <= !read_pointer;
+      end
     end
   end
 
   always @(posedge clk) begin
-    if (issue && second_valid) begin
-      head_handle  <= second_handle;
-      head_sampler <= second_sampler;
-    end else if (accept && (!head_valid || issue)) begin
-      head_handle  <= lane_req_handle;
-      head_sampler <= lane_req_sampler;
-    end
-    if (accept && head_valid && (second_valid || !issue)) begin
-      second_handle  <= lane_req_handle;
-      second_sampler <= lane_req_sampler;
+    if (accept) begin
+      entry_handle[write_pointer]  <= lane_req_handle;
+      entry_sampler[write_pointer] <= lane_req_sampler;
     end
   end
 
@@ -112,7 +116,7 @@ module dfu_lane_intake #(
     end
   end
 
-  assign lane_req_ready = rst_n && tags_ready && !second_valid && reserved < RETURN_SLOTS;
+  assign lane_req_ready = rst_n && tags_ready && !(&entry_valid) && reserved < RETURN_SLOTS;
 
   // ==========================================================================
   // Decode and bound check
@@ -129,35 +133,48 @@ module dfu_lane_intake #(
   // ==========================================================================
 
   // A credit that returns in the cycle of an issue to its bank is used at
-  // once, which keeps the loop at three cycles for three credits.
+  // once, which keeps the loop at three cycles for three credits. The
+  // returns arrive late from the other slices, so they only select between
+  // values formed from registers.
   reg  [CREDIT_BITS-1:0] credits [0:3];
-  wire                   credit_available;
+  reg  [3:0]             has_credit;
+  wire                   send;
+  wire                   issue_bound;
+  wire                   issue_credit;
   integer                bank;
 
-  assign credit_available = credits[source] != {CREDIT_BITS{1'b0}} || credit_return[source];
-  assign issue            = head_valid && (out_of_bounds || credit_available);
+  always @(*) begin
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      has_credit[bank] = credits[bank] != {CREDIT_BITS{1'b0}};
+    end
+  end
+
+  assign issue_bound  = head_valid && out_of_bounds;
+  assign issue_credit = head_valid && !out_of_bounds;
+  assign send         = issue_credit && (has_credit[source] || credit_return[source]);
+  assign issue        = issue_bound || send;
 
   always @(posedge clk) begin
     for (bank = 0; bank < 4; bank = bank + 1) begin
       if (!rst_n) begin
         credits[bank] <= CREDITS[CREDIT_BITS-1:0];
-      end else if (issue && !out_of_bounds && source == bank[1:0] && !credit_return[bank]) begin
+      end else if (send && source == bank[1:0] && !credit_return[bank]) begin
         credits[bank] <= credits[bank] - 1'b1;
-      end else if (credit_return[bank] && !(issue && !out_of_bounds && source == bank[1:0])) begin
+      end else if (credit_return[bank] && !(send && source == bank[1:0])) begin
         credits[bank] <= credits[bank] + 1'b1;
       end
     end
   end
 
   // ==========================================================================
-  // Request bus and slot
+  // Request bus and return slot
   // ==========================================================================
 
   always @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
     end else begin
-      req_valid <= issue && !out_of_bounds;
+      req_valid <= send;
     end
   end
 
@@ -168,9 +185,20 @@ module dfu_lane_intake #(
     req_sampler <= head_sampler;
   end
 
-  assign slot_take          = issue;
-  assign slot_source        = source;
-  assign slot_out_of_bounds = out_of_bounds;
-  assign slot_sampler       = head_sampler;
+  // The slot is written an edge after the issue, long before any broadcast
+  // can reach it, so the slot fields are not behind the credit decision.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot_take <= 1'b0;
+    end else begin
+      slot_take <= issue;
+    end
+  end
+
+  always @(posedge clk) begin
+    slot_source        <= source;
+    slot_out_of_bounds <= out_of_bounds;
+    slot_sampler       <= head_sampler;
+  end
 
 endmodule

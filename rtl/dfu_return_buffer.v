@@ -102,7 +102,6 @@ module dfu_return_buffer #(
   reg  [R-1:0] waiting;
   reg  [R-1:0] later;
   reg  [R-1:0] target;
-  reg  [R-1:0] target_any [0:3];
   reg          seen;
   integer      group;
 
@@ -110,6 +109,7 @@ module dfu_return_buffer #(
     for (slot = 0; slot < R; slot = slot + 1) begin
       from_head[slot] = |(head & ~({R{1'b1}} << (slot + 1)));
     end
+    target = {R{1'b0}};
     for (group = 0; group < 4; group = group + 1) begin
       for (slot = 0; slot < R; slot = slot + 1) begin
         waiting[slot] = used[slot] && !filled[slot] && source[slot] == group[1:0];
@@ -120,25 +120,26 @@ module dfu_return_buffer #(
       end
       seen = 1'b0;
       for (slot = 0; slot < R; slot = slot + 1) begin
-        target[slot] = waiting[slot] && !seen;
+        target[slot] = target[slot] || (waiting[slot] && !seen);
         seen         = seen || waiting[slot];
       end
-      target_any[group] = target;
     end
   end
 
-  assign write = ({R{delivered[0]}} & target_any[0]) |
-                 ({R{delivered[1]}} & target_any[1]) |
-                 ({R{delivered[2]}} & target_any[2]) |
-                 ({R{delivered[3]}} & target_any[3]);
+  // each slot listens to its own source only
+  genvar i;
+
+  generate
+    for (i = 0; i < R; i = i + 1) begin : g_write
+      assign write[i] = target[i] && delivered[source[i]];
+    end
+  endgenerate
 
   // ==========================================================================
   // Slot data
   // ==========================================================================
 
   wire [120*R-1:0] data;
-
-  genvar i;
 
   generate
     for (i = 0; i < R; i = i + 1) begin : g_slot

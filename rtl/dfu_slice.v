@@ -90,6 +90,21 @@ module dfu_slice #(
   end
 
   // ==========================================================================
+  // Heap counts
+  // ==========================================================================
+
+  // The counts come from the north band, up to 260 um away, and change only
+  // while the unit is idle. Local copies keep that wire out of the bound
+  // check.
+  reg [31:0] image_count;
+  reg [31:0] sampler_count;
+
+  always @(posedge clk) begin
+    image_count   <= cfg_image_count;
+    sampler_count <= cfg_sampler_count;
+  end
+
+  // ==========================================================================
   // Lanes in relative order
   // ==========================================================================
 
@@ -220,8 +235,8 @@ module dfu_slice #(
         .lane_req_ready     (lane_req_ready[k]),
         .lane_req_handle    (lane_req_handle[32*k +: 32]),
         .lane_req_sampler   (lane_req_sampler[k]),
-        .image_count        (cfg_image_count),
-        .sampler_count      (cfg_sampler_count),
+        .image_count        (image_count),
+        .sampler_count      (sampler_count),
         .credit_return      (credit_return),
         .descriptor_taken   (descriptor_taken),
         .slot_take          (slot_take),
