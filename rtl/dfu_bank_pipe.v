@@ -23,8 +23,8 @@ module dfu_bank_pipe (
   input  wire [15:0]    access_lanes,
 
   // lookup result
-  output wire           result_lookup,
   output wire           result_hit,
+  output wire [15:0]    commit,
   output wire [15:0]    restore,
   output wire [143:0]   bcast
 );
@@ -157,7 +157,6 @@ module dfu_bank_pipe (
   reg  [7:0]  stage_set_q;
   reg  [21:0] stage_tag_q;
   reg  [15:0] stage_lanes_q;
-  reg  [15:0] cancel_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -170,10 +169,10 @@ module dfu_bank_pipe (
     end else begin
       stage_lookup_q  <= lookup;
       stage_fill_q    <= fill_write;
-      stage_sampler_q <= lookup_sampler;
+      stage_sampler_q <= fill_write ? fill_sampler : lookup_sampler;
       stage_set_q     <= lookup_set;
       stage_tag_q     <= lookup_tag;
-      stage_lanes_q   <= access_lanes;
+      stage_lanes_q   <= access_lanes & ~restore;
     end
   end
 
@@ -195,25 +194,16 @@ module dfu_bank_pipe (
                    & (fill_set == stage_set_q)
                    & (fill_tag == stage_tag_q);
 
-  wire [127:0] fill_word = fill_sampler ? {64'd0, fill_data[63:0]} : fill_data;
+  wire [127:0] fill_word = stage_sampler_q ? {64'd0, fill_data[63:0]} : fill_data;
   wire [127:0] read_word = (way0_data & {128{hit_way0}})
                          | (way1_data & {128{hit_way1}})
                          | ({64'd0, sampler_data} & {128{hit_sampler}});
 
   wire lookup_hit = hit_way0 | hit_way1 | hit_sampler | fill_bypass;
-  wire [15:0] live_lanes = stage_lanes_q & ~cancel_q;
 
-  assign result_lookup = stage_lookup_q;
   assign result_hit    = lookup_hit;
-  assign restore       = live_lanes & {16{stage_lookup_q & ~lookup_hit}};
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      cancel_q <= 16'h0000;
-    end else begin
-      cancel_q <= restore;
-    end
-  end
+  assign commit        = stage_lanes_q & {16{stage_lookup_q & lookup_hit}};
+  assign restore       = stage_lanes_q & {16{stage_lookup_q & ~lookup_hit}};
 
   // ==========================================================================
   // Replacement update
@@ -267,7 +257,7 @@ module dfu_bank_pipe (
     if (!rst_n) begin
       bcast_mask_q <= 16'h0000;
     end else begin
-      bcast_mask_q <= live_lanes & {16{deliver}};
+      bcast_mask_q <= stage_lanes_q & {16{deliver}};
     end
   end
 

@@ -1,0 +1,137 @@
+// ============================================================================
+// dfu_bank.v : cache bank with landing, window and pipeline
+// ============================================================================
+
+module dfu_bank #(
+  parameter WINDOW_DEPTH = 24,
+  parameter CREDITS      = 3
+) (
+  input  wire           clk,
+  input  wire           rst_n,
+  input  wire           scan_en,
+  // Lanes arrive in relative order already, so the bank never reads its index
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [1:0]     bank_index,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // requests by relative lane
+  input  wire [15:0]    req_valid,
+  input  wire [15:0]    req_sampler,
+  input  wire [127:0]   req_set,
+  input  wire [351:0]   req_tag,
+  output wire [15:0]    credit,
+  output wire [143:0]   bcast,
+
+  // misses and fills
+  output wire           miss_valid,
+  input  wire           miss_ready,
+  output wire           miss_sampler,
+  output wire [7:0]     miss_set,
+  output wire [21:0]    miss_tag,
+  output wire [4:0]     miss_entry,
+  input  wire           fill_valid,
+  output wire           fill_ready,
+  input  wire [4:0]     fill_entry,
+  input  wire [127:0]   fill_data,
+
+  // tags
+  input  wire           invalidate,
+  output wire           tags_ready
+);
+
+  wire [15:0]   head_valid;
+  wire [495:0]  head_line;
+  wire [255:0]  head_older;
+  wire [15:0]   pop;
+
+  wire          sweeping;
+  wire          lookup;
+  wire          lookup_sampler;
+  wire [7:0]    lookup_set;
+  wire [21:0]   lookup_tag;
+  wire          fill_write;
+  wire          fill_sampler;
+  wire [7:0]    fill_set;
+  wire [21:0]   fill_tag;
+  wire [127:0]  fill_word;
+  wire [15:0]   access_lanes;
+  wire          result_hit;
+  wire [15:0]   commit;
+  wire [15:0]   restore;
+
+  dfu_landing #(
+    .CREDITS (CREDITS)
+  ) u_landing (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .req_valid   (req_valid),
+    .req_sampler (req_sampler),
+    .req_set     (req_set),
+    .req_tag     (req_tag),
+    .pop         (pop),
+    .head_valid  (head_valid),
+    .head_line   (head_line),
+    .head_older  (head_older),
+    .credit      (credit)
+  );
+
+  dfu_window #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_window (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .sweeping       (sweeping),
+    .head_valid     (head_valid),
+    .head_line      (head_line),
+    .head_older     (head_older),
+    .pop            (pop),
+    .lookup         (lookup),
+    .lookup_sampler (lookup_sampler),
+    .lookup_set     (lookup_set),
+    .lookup_tag     (lookup_tag),
+    .fill_write     (fill_write),
+    .fill_sampler   (fill_sampler),
+    .fill_set       (fill_set),
+    .fill_tag       (fill_tag),
+    .fill_word      (fill_word),
+    .access_lanes   (access_lanes),
+    .result_hit     (result_hit),
+    .commit         (commit),
+    .restore        (restore),
+    .miss_valid     (miss_valid),
+    .miss_ready     (miss_ready),
+    .miss_sampler   (miss_sampler),
+    .miss_set       (miss_set),
+    .miss_tag       (miss_tag),
+    .miss_entry     (miss_entry),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fill_entry     (fill_entry),
+    .fill_data      (fill_data)
+  );
+
+  dfu_bank_pipe u_pipe (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .invalidate     (invalidate),
+    .sweeping       (sweeping),
+    .tags_ready     (tags_ready),
+    .lookup         (lookup),
+    .lookup_sampler (lookup_sampler),
+    .lookup_set     (lookup_set),
+    .lookup_tag     (lookup_tag),
+    .fill_write     (fill_write),
+    .fill_sampler   (fill_sampler),
+    .fill_set       (fill_set),
+    .fill_tag       (fill_tag),
+    .fill_data      (fill_word),
+    .access_lanes   (access_lanes),
+    .result_hit     (result_hit),
+    .commit         (commit),
+    .restore        (restore),
+    .bcast          (bcast)
+  );
+
+endmodule
