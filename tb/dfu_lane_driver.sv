@@ -167,6 +167,8 @@ module dfu_lane_driver (
       keep = req_valid[lane] && !taken[lane];
       if (keep && !from_directed[lane] && withdraw_percent != 0 && chance(withdraw_percent))
         keep = 0;
+      if (keep && !from_directed[lane] && traffic == TRAFFIC_IDLE)
+        keep = 0;
 
       offer = 0;
       next  = '0;

@@ -43,6 +43,7 @@ module dfu_scoreboard (
   longint      last_taken_cycle     [16];
   longint      last_delivered_cycle [16];
   longint      last_latency    [16];
+  longint      first_taken_cycle    [16];
   longint      l2_request_total;
   longint      flushes;
 
@@ -58,6 +59,7 @@ module dfu_scoreboard (
       last_taken_cycle[lane]     = -1;
       last_delivered_cycle[lane] = -1;
       last_latency[lane]         = -1;
+      first_taken_cycle[lane]    = -1;
     end
     delivered_total  = 0;
     l2_request_total = 0;
@@ -67,6 +69,11 @@ module dfu_scoreboard (
     previous_data    = '0;
     previous_checked = 0;
   end
+
+  function automatic void mark_first_taken();
+    for (int lane = 0; lane < 16; lane++)
+      first_taken_cycle[lane] = -1;
+  endfunction
 
   function automatic int outstanding();
     int count;
@@ -173,6 +180,8 @@ module dfu_scoreboard (
           pending[lane].push_back(item);
           taken_count[lane]++;
           last_taken_cycle[lane] = cycle;
+          if (first_taken_cycle[lane] < 0)
+            first_taken_cycle[lane] = cycle;
           if (pending[lane].size() > RETURN_SLOTS)
             fail($sformatf("lane %0d: %0d requests taken and unanswered, more than the %0d return slots",
                            lane, pending[lane].size(), RETURN_SLOTS));

@@ -163,7 +163,12 @@ module dfu_tb;
     cfg_rst_n          = 0;
   end
 
+  longint        last_reset_edge;
+  initial last_reset_edge = 0;
+
   always @(posedge clk) begin
+    if (!(rst_n && cfg_rst_n))
+      last_reset_edge <= cycle;
     reset_history      <= {reset_history[510:0], !(rst_n && cfg_rst_n)};
     both_reset_history <= {both_reset_history[6:0], !rst_n && !cfg_rst_n};
     if (!(rst_n && cfg_rst_n) && reset_history[0] == 1'b0)
@@ -356,6 +361,45 @@ module dfu_tb;
       if (waited > READY_RISE + 16)
         fail($sformatf("lane_req_ready %04h never rose after a reset", lane_req_ready));
     end
+  endtask
+
+  // Each lane offers a request through the sweep. The first request taken
+  // after the reset must be taken in the first cycle in which lane_req_ready
+  // is high, and every request is answered normally.
+  task automatic offer_through_sweep(logic [31:0] handles [$], bit samplers [$]);
+    step(2);
+    scoreboard.mark_first_taken();
+    for (int lane = 0; lane < 16; lane++)
+      lanes.push(lane, handles[lane % handles.size()], samplers[lane % samplers.size()]);
+    wait_lanes_ready();
+    step(2);
+    for (int lane = 0; lane < 16; lane++)
+      if (scoreboard.first_taken_cycle[lane] != last_reset_edge + READY_RISE)
+        fail($sformatf("lane %0d: first request after the reset taken in cycle %0d, not u+%0d = %0d",
+                       lane, scoreboard.first_taken_cycle[lane], READY_RISE,
+                       last_reset_edge + READY_RISE));
+  endtask
+
+  // A configuration reset over two cfg_clk edges with a read offered at the
+  // first cfg_clk edge that samples cfg_rst_n high. The ready outputs rise at
+  // that edge, so the address must be taken at the next one.
+  task automatic configuration_reset_with_access(bit core);
+    longint first_high_edge;
+    align_to_cfg_phase(1);
+    cfg_rst_n = 0;
+    if (core)
+      rst_n = 0;
+    step(3);
+    axi.rready_percent = 100;
+    axi.read(REG_IMAGE_COUNT);
+    step(1);
+    cfg_rst_n = 1;
+    rst_n     = 1;
+    first_high_edge = cycle + 1;
+    wait_axi();
+    if (axi.results[$].address_cycle != first_high_edge + 2)
+      fail($sformatf("read offered at the cfg_clk edge of cycle %0d after a configuration reset taken at %0d, not %0d",
+                     first_high_edge, axi.results[$].address_cycle, first_high_edge + 2));
   endtask
 
   task automatic wait_axi(int limit = 4000);
@@ -785,6 +829,8 @@ module dfu_tb;
       l2.hold                  = chance(15);
       if (!l2.hold)
         l2.release_all();
+      axi.bready_percent = 30 + random_below(71);
+      axi.rready_percent = 30 + random_below(71);
       if (chance(40))
         axi.read(REG_STATUS, READ_COLLECT);
       if (chance(40))
@@ -861,6 +907,15 @@ module dfu_tb;
     stop_traffic();
     quiet_l2();
     drain();
+    handles.push_back(credit_line[0]);
+    samplers.push_back(0);
+    apply_reset(1, 0, 2);
+    offer_through_sweep(handles, samplers);
+    handles.delete();
+    samplers.delete();
+    stop_traffic();
+    quiet_l2();
+    drain();
     check_config_registers();
     check_status_counters();
     if (l2.stale_fills == 0)
@@ -899,18 +954,16 @@ module dfu_tb;
     l2.hold = 1;
     step(30);
     stop_traffic();
+    axi.rready_percent = 0;
     axi.read(REG_IMAGE_BASE_LO);
-    align_to_cfg_phase(1);
-    apply_reset(0, 1, 4);
-    axi.read(REG_IMAGE_COUNT);
-    axi.read(REG_IMAGE_BASE_LO);
-    wait_axi();
+    step(12);
+    configuration_reset_with_access(0);
+    if (axi.abandoned == 0)
+      fail("resets: the read in progress was not abandoned by the configuration reset");
     check_config_registers();
-    wait_lanes_ready();
 
     // Every handle is out of bounds until the counts are written again.
-    for (int lane = 0; lane < 16; lane++)
-      lanes.push(lane, handles[lane % 4], samplers[lane % 4]);
+    offer_through_sweep(handles, samplers);
     step(40);
     l2.hold = 0;
     l2.release_all();
@@ -959,6 +1012,12 @@ module dfu_tb;
       stop_traffic();
       quiet_l2();
       drain();
+      align_to_cfg_phase(phase);
+      apply_reset(1, 0, 1);
+      offer_through_sweep(handles, samplers);
+      stop_traffic();
+      quiet_l2();
+      drain();
       check_config_registers();
       check_status_counters();
     end
@@ -969,11 +1028,11 @@ module dfu_tb;
     step(60);
     l2.hold = 1;
     step(20);
-    apply_reset(1, 1, 4);
+    configuration_reset_with_access(1);
     axi.read(REG_L2_OUTSTANDING, READ_EXPECT, 32'h0);
     wait_axi();
     check_config_registers();
-    wait_lanes_ready();
+    offer_through_sweep(handles, samplers);
     stop_traffic();
     quiet_l2();
     drain();
@@ -1163,6 +1222,7 @@ module dfu_tb;
 
   // A full window with many landings per lane (R1)
   task automatic case_r1_window_full();
+    note("directed case r1_window_full");
     l2.hold = 1;
     for (int lane = 0; lane < 16; lane++)
       for (int count = 0; count < 8; count++)
@@ -1182,6 +1242,7 @@ module dfu_tb;
   // Out-of-bounds handles between in-bounds handles of one bank (R3)
   task automatic case_r3_out_of_bounds();
     heap_config_t value;
+    note("directed case r3_out_of_bounds");
     value = heap_config;
     lanes.push(0, fresh_handle(0), 0);
     lanes.push(0, make_handle(22'h3F_FFFF, 8'h12, 2'd0), 0);
@@ -1200,6 +1261,7 @@ module dfu_tb;
 
   // A fill of the lane's next line lands just after its delivered miss (R10).
   task automatic case_r10_fill_after_miss();
+    note("directed case r10_fill_after_miss");
     for (int offset = 0; offset < 14; offset++) begin
       logic [31:0] first;
       logic [31:0] second;
@@ -1232,6 +1294,7 @@ module dfu_tb;
 
   // A lookup of a line meets the fill of that line.
   task automatic case_lookup_meets_fill();
+    note("directed case lookup_meets_fill");
     for (int offset = 0; offset < 14; offset++) begin
       logic [31:0] handle;
       longint      mark;
@@ -1267,6 +1330,7 @@ module dfu_tb;
 
   // Two misses to one line: in one cycle and while the first is owed
   task automatic case_two_misses();
+    note("directed case two_misses");
     for (int bank = 0; bank < 4; bank++) begin
       logic [31:0] handle;
       longint      mark;
@@ -1291,6 +1355,7 @@ module dfu_tb;
   // Sixteen lanes at once on four lines, with even and uneven splits (R11)
   task automatic case_r11_splits();
     int splits [4][4];
+    note("directed case r11_splits");
     splits = '{'{16, 0, 0, 0}, '{13, 1, 1, 1}, '{7, 3, 3, 3}, '{4, 4, 4, 4}};
     foreach (splits[index]) begin
       int lane;
@@ -1315,6 +1380,7 @@ module dfu_tb;
   task automatic case_evictions();
     logic [31:0] image_lines [3];
     logic [31:0] sampler_lines [2];
+    note("directed case evictions");
     for (int index = 0; index < 3; index++)
       image_lines[index] = fresh_handle(3, 77);
     for (int index = 0; index < 2; index++)
@@ -1336,6 +1402,7 @@ module dfu_tb;
 
   // Four banks answer one lane in one cycle.
   task automatic case_four_broadcasts();
+    note("directed case four_broadcasts");
     for (int round = 0; round < 4; round++) begin
       l2.hold = 1;
       for (int bank = 0; bank < 4; bank++)
