@@ -124,6 +124,8 @@ set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
 # ----------------------------------------------------------------------------
 
 # slice_index is tied to a constant at the top, so no transition ever
-# leaves it. Without this, the lane-order swap that it selects at the
-# outputs would be timed as a port-to-port path of 600 + 690 ps.
-set_false_path -from [get_ports {slice_index[*]}]
+# leaves it. Its paths get a bound of two cycles in place of a cut, and
+# no hold check; otherwise the lane-order swap that it selects at the
+# outputs would be timed as a port-to-port path of 300 + 690 ps.
+set_max_delay 1880 -ignore_clock_latency -from [get_ports {slice_index[*]}]
+set_false_path -hold -from [get_ports {slice_index[*]}]

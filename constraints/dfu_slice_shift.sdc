@@ -50,11 +50,3 @@ set_input_delay  {*}$core_clock -max 3000 $inputs
 set_input_delay  {*}$core_clock -min 0    $inputs
 set_output_delay {*}$core_clock -max 3000 [all_outputs]
 set_output_delay {*}$core_clock -min 0    [all_outputs]
-
-# ----------------------------------------------------------------------------
-# Exceptions
-# ----------------------------------------------------------------------------
-
-# slice_index is tied to a constant at the top, so no transition ever
-# leaves it
-set_false_path -from [get_ports {slice_index[*]}]
