@@ -4,7 +4,7 @@
 
 # Threads of one openroad run (yosys and abc run on one). At most two
 # openroad stages can run side by side under make -j, one of each level,
-# so the flow never takes more than twice this.
+# so the flow never takes more than twice this, six threads.
 FLOW_THREADS ?= 3
 
 FLOW_RTL    := $(wildcard rtl/*.v)
@@ -51,7 +51,9 @@ floorplan-check-top: build/dfu_top/3_place.odb
 	LEVEL=dfu_top OUT=build/dfu_top PLACED=$< STAGE=place openroad -no_init -exit flow/check_floorplan.tcl
 
 # What CI runs: the slice through global placement, then its constraints,
-# floorplan, scan flops and supplies checked on that database
+# floorplan, scan flops and supplies checked on that database. Its stages
+# run one after another, so each may take all six threads.
+ci-flow: FLOW_THREADS = 6
 ci-flow: build/dfu_slice/3_1_global_place.odb
 	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=$< MODE=func openroad -no_init -exit flow/check_constraints.tcl
 	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=$< MODE=shift openroad -no_init -exit flow/check_constraints.tcl

@@ -54,7 +54,7 @@ foreach cell $dont_use_cells {
   lappend dont_use_args -dont_use $cell
 }
 set liberty_args {}
-foreach lib $slow_libs {
+foreach lib $synth_libs {
   lappend liberty_args -liberty $lib
 }
 

@@ -10,8 +10,12 @@ set lef_dir      $platform_dir/lef
 # Threshold voltages
 # ----------------------------------------------------------------------------
 
-# LVT comes first, so flops, ties and clock buffers are taken from it
+# LVT comes first, so flops, ties and clock buffers are taken from it.
+# Synthesis maps to LVT and RVT only: with SLVT as well, abc put 36% of
+# the slice's cells on SLVT against a limit of 28%. Timing repair swaps
+# cells to SLVT by slack instead.
 set vt_tags {L R SL}
+set synth_vt_tags {L R}
 set vt_names {L LVT R RVT SL SLVT}
 
 # ----------------------------------------------------------------------------
@@ -29,6 +33,15 @@ foreach tag $vt_tags {
     $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 set slow_flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+set synth_libs {}
+foreach lib $slow_libs {
+  foreach tag $synth_vt_tags {
+    if {[string match *_[dict get $vt_names $tag]_SS_* $lib]} {
+      lappend synth_libs $lib
+    }
+  }
+}
 
 # The SRAM macros have a typical view only
 proc macro_lib {name} {
