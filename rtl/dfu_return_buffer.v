@@ -185,7 +185,7 @@ module dfu_return_buffer #(
   end
 
   assign head_ready = |(head & used & filled);
-  assign load       = head_ready && (!lane_desc_valid || lane_desc_ready);
+  assign load       = rst_n && head_ready && (!lane_desc_valid || lane_desc_ready);
 
   dfu_unpack u_unpack (
     .line          (head_line),
@@ -194,8 +194,9 @@ module dfu_return_buffer #(
     .descriptor    (descriptor)
   );
 
-  // The data register has no reset, so its gate is opened by loads alone and
-  // the data hold through a reset. The valid flop is ungated and reset.
+  // The data register has no reset, so its gate is opened by loads alone,
+  // none of which happens in reset, and the data hold through a reset. The
+  // valid flop is ungated and reset.
   dfu_clock_gate u_descriptor_gate (
     .clk         (clk),
     .enable      (load),
