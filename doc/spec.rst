@@ -144,10 +144,14 @@ entry in one cycle, however the lanes are split between the banks. A landing
 head joins only an entry opened at the same edge. A request for a line that
 already has an entry opens a new one, and its same-line row is written by
 comparing its line with every valid entry. A new entry is younger than every
-entry already in the window, and the order among entries opened at one edge is
+entry already in the window. The window is interleaved into four groups (entry
+e in group e mod 4), and each line opened at one edge takes a free entry in a
+different group, the oldest line in the lowest such group. An edge therefore
+opens as many lines as there are groups with a free entry, at most four. The
+order among landing heads that reached their queue heads in the same cycle is
 free. Only entries that are free before an edge are allocated at it, so an
-entry freed at an edge can be reused from the next. At most one request of
-each lane is admitted at an edge, and its credit bit is set at the same edge.
+entry freed at an edge can be reused from the next. At most one request of each
+lane is admitted at an edge, and its credit bit is set at the same edge.
 
 Each bank also keeps, for each lane, a 4-deep queue of the indices of the
 entries that hold that lane's requests, in arrival order. Its head is the
@@ -541,7 +545,8 @@ and those lanes would stall behind misses they did not cause. Above 32, the
 entry index no longer fits the 5 bits that it has in ``l2_req_id``, and the
 pick loop's fan-out grows past what one cycle can close. The plan takes 24,
 which leaves 8 entries beyond one per lane for lines waiting on L2, and the
-accepted range is 16 to 32. W is set after the first synthesis to bring the
+accepted range is 16 to 32. A multiple of 4 keeps the four entry groups of
+section 4.1 equal. W is set after the first synthesis to bring the
 slice nearest its planned size. If the slice is still off with W at a bound,
 the planned size is corrected here and the floorplan is sized from the measured
 area. The function is kept.
