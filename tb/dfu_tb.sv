@@ -1400,6 +1400,44 @@ module dfu_tb;
     quiet_l2();
   endtask
 
+  // Replacement: after A and B fill a set and A hits, C must replace B. A hit
+  // in another set in between must not move this set's replacement bit.
+  task automatic case_replacement();
+    logic [31:0] lines [4][5];
+    longint      mark;
+    note("directed case replacement");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 3; index++)
+        lines[bank][index] = fresh_handle(bank, 90 + bank);
+      for (int index = 3; index < 5; index++)
+        lines[bank][index] = fresh_handle(bank, 110 + bank);
+    end
+
+    // A, B, A again, then D, E and D again in the other set, then C, each
+    // answered before the next is sent
+    for (int step_index = 0; step_index < 7; step_index++) begin
+      int order [7];
+      order = '{0, 1, 0, 3, 4, 3, 2};
+      foreach (lines[bank])
+        lanes.push(4 * bank + 1, lines[bank][order[step_index]], 0);
+      drain();
+    end
+    mark = cycle;
+    foreach (lines[bank]) begin
+      lanes.push(4 * bank + 1, lines[bank][0], 0);
+      lanes.push(4 * bank + 1, lines[bank][1], 0);
+    end
+    drain();
+    foreach (lines[bank]) begin
+      if (l2.requests_for(address_of(lines[bank][0], 0), mark) != 0)
+        fail($sformatf("replacement: bank %0d replaced the most recently used line %08h",
+                       bank, lines[bank][0]));
+      if (l2.requests_for(address_of(lines[bank][1], 0), mark) != 1)
+        fail($sformatf("replacement: bank %0d kept the least recently used line %08h",
+                       bank, lines[bank][1]));
+    end
+  endtask
+
   // Four banks answer one lane in one cycle.
   task automatic case_four_broadcasts();
     note("directed case four_broadcasts");
@@ -1530,6 +1568,7 @@ module dfu_tb;
     bring_up(default_config());
     texel.mode = BEATS_SINGLE;
     quiet_l2();
+    case_replacement();
     run_model_case("tests/cases/bank_fill_after_cancelled_pick.hex");
     run_model_case("tests/cases/bank_lookup_races_fill.hex");
     run_model_case("tests/cases/lane_out_of_bounds_between.hex");
