@@ -562,7 +562,9 @@ Configuration alone   The configuration registers return to their reset values a
                       flushed as by a core reset, including the tag sweep and the
                       dropping of owed fills.
 Both together         Both of the above, and L2_OUTSTANDING is cleared. Both
-                      inputs must be low at one clk edge.
+                      inputs must be low at one clk edge. L2_OUTSTANDING has no
+                      other reset, so the first reset after power-up must be of
+                      this kind.
 ====================  ============================================================
 
 9.2 Reset timing
@@ -598,8 +600,9 @@ and answered normally.
 
 An invalidation works the same way without a reset. Let edge p be the first
 ``clk`` edge after the ``cfg_clk`` edge that performs the CTRL write.
-STATUS.INIT_BUSY is 1 from cycle p+1, the banks sweep, and ``lane_req_ready``
-rises again in cycle p+258, the cycle in which STATUS.INIT_BUSY falls.
+STATUS.INIT_BUSY is 1 from cycle p+1, ``lane_req_ready`` is low from cycle p+2
+while the banks sweep, and it rises again in cycle p+258, the cycle in which
+STATUS.INIT_BUSY falls.
 
 A reset of the configuration domain holds ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low from cycle t+1, where
@@ -619,6 +622,9 @@ sweeps.
 * Hit latency. A request taken at edge 0 by an idle lane, for a resident line
   in a bank that has no other work, with ``lane_desc_ready`` high, is answered
   by a descriptor taken at edge 8. ``lane_desc_valid`` is high in cycle 8.
+* Out-of-bounds latency. An out-of-bounds request taken at edge 0 by an idle
+  lane, with ``lane_desc_ready`` high, is answered by the null descriptor taken
+  at edge 4.
 * Streaming. A lane that sends a request in every cycle to resident lines of
   one bank, with ``lane_desc_ready`` high and the other lanes idle, has every
   request taken in the cycle it is offered and one descriptor per cycle
