@@ -585,6 +585,30 @@ a core of about 24,100 um2, near 190 x 127 um at 3:2. Four such slices and a
 top of 14,000 cells make about 145,000 cells against the requirements' 118,000
 (estimate).
 
+13.4 First synthesis
+--------------------
+
+The first synthesis of the complete slice (``make synth-slice``, SS corner,
+W = 24), counted at the floorplan after the swap to scan flip-flops, is
+compared with the estimate below. The cells exclude macros and tap cells. The
+top die is derived from the slice outline as in section 10.
+
+=====================  ==========  ===============
+Figure                 Estimate    First synthesis
+=====================  ==========  ===============
+Cells                  32,700      73,513
+Flip-flops             10,500      10,755
+Cell area (um2)        6,360       10,761
+Slice outline (um)     190 x 127   223.8 x 149.0
+Top die (um), derived  392 x 300   460 x 344
+=====================  ==========  ===============
+
+The flip-flop count matches the estimate, but the logic between the flip-flops
+is almost three times the estimate, so the slice is above both the planned
+26,000 cells and the sign-off ceiling of 52,000. The floorplan is sized from
+the measured area at 46 % utilization. W has not yet been moved within its
+range, and the planned size stays open until it has been.
+
 14 Protocol models
 ==================
 
