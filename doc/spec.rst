@@ -506,9 +506,9 @@ run and is not yet measured.
 Scan is full and multiplexed, with 8 chains in each slice and 6 at the top, 38
 at the top ports. Each flip-flop has a synchronous reset because the kit's scan
 flip-flops have no asynchronous one. Chains are stitched by location after
-synthesis and balanced to within one flip-flop on each level. With about 10,500
-flip-flops a slice chain holds about 1,310 flip-flops (estimate), which shift in
-13 us at 100 MHz.
+synthesis and balanced to within one flip-flop on each level. The first
+synthesis has 10,755 flip-flops in a slice, so a slice chain holds about 1,345
+and shifts in about 13.5 us at 100 MHz.
 
 13 Sizes and margins
 ====================
