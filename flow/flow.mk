@@ -17,13 +17,20 @@ flow_openroad = $(flow_env) openroad -no_init -threads $(FLOW_THREADS) \
                   -log build/$(1)/logs/$(2).log -exit $(3) >/dev/null
 
 # A stage reruns when the content of its inputs changes, never for a date.
-# Each stamp holds the hashes of the stage's inputs and is rewritten only
-# when they differ.
+# Each stamp holds the hashes of the stage's inputs, and any setting given
+# as $(1), and is rewritten only when they differ.
 define flow_stamp
 	@mkdir -p $(@D)/reports $(@D)/logs
 	@sha256sum $(filter-out flow-force,$^) > $@.new
+	@echo "$(1)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# Timing-driven global placement took 26 of the first slice's 37 minutes
+# to global placement. CI's checks do not depend on it, so CI places the
+# slice without it; the stamp then sends the next place-slice back to a
+# timing-driven global placement.
+FLOW_TIMING_DRIVEN ?= 1
 
 .PHONY: synth-slice floorplan-slice global-place-slice place-slice \
         synth-top floorplan-top place-top \
@@ -54,6 +61,7 @@ floorplan-check-top: build/dfu_top/3_place.odb
 # floorplan, scan flops and supplies checked on that database. Its stages
 # run one after another, so each may take all six threads.
 ci-flow: FLOW_THREADS = 6
+ci-flow: FLOW_TIMING_DRIVEN = 0
 ci-flow: build/dfu_slice/3_1_global_place.odb
 	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=$< MODE=func openroad -no_init -exit flow/check_constraints.tcl
 	LEVEL=dfu_slice OUT=build/dfu_slice PLACED=$< MODE=shift openroad -no_init -exit flow/check_constraints.tcl
@@ -98,12 +106,12 @@ build/dfu_slice/dfu_slice.lef: build/dfu_slice/abstract.stamp
 
 build/%/3_1_global_place.stamp: build/%/2_floorplan.odb flow/global_place.tcl $(FLOW_COMMON) \
     flow/%/setup.tcl constraints/%_func.sdc flow-force
-	$(flow_stamp)
+	$(call flow_stamp,timing_driven $(FLOW_TIMING_DRIVEN))
 
 build/dfu_top/3_1_global_place.stamp: build/dfu_slice/dfu_slice.lib
 
 build/%/3_1_global_place.odb: build/%/3_1_global_place.stamp
-	$(call flow_openroad,$*,3_1_global_place,flow/global_place.tcl)
+	TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN) $(call flow_openroad,$*,3_1_global_place,flow/global_place.tcl)
 
 build/%/3_place.stamp: build/%/3_1_global_place.odb flow/place.tcl $(FLOW_COMMON) \
     flow/%/setup.tcl constraints/%_func.sdc flow-force
@@ -128,8 +136,7 @@ build/dfu_slice/dfu_slice.lib: build/dfu_slice/view.stamp
 images: build/dfu_slice/place.png build/dfu_top/place.png
 
 build/%/place.png: build/%/3_place.odb flow/image.tcl
-	LEVEL=$* OUT=build/$* RESOLUTION=$(if $(filter dfu_top,$*),0.6,0.3) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/image.tcl >/dev/null
+	LEVEL=$* OUT=build/$* QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl >/dev/null
 
 # The floorplan check must reject a placed slice with a turned SRAM and a
 # clock pin on the lane edge, and say so on those lines

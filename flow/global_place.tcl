@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl : timing-driven global placement
+# global_place.tcl : global placement, timing-driven by default
 # ============================================================================
 
 source [file dirname [file normalize [info script]]]/lib/common.tcl
@@ -7,7 +7,8 @@ source [file dirname [file normalize [info script]]]/lib/common.tcl
 load_stage $out/2_floorplan.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+set timing_driven [expr {$::env(TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement {*}$timing_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # Buffers that timing-driven placement kept join the supplies here
