@@ -12,9 +12,11 @@ FLOW_COMMON := flow/lib/platform.tcl flow/lib/common.tcl
 
 # $(call flow_yosys,LEVEL,STEP,SCRIPT) and $(call flow_openroad,LEVEL,STEP,SCRIPT)
 flow_env      = LEVEL=$(1) OUT=build/$(1) /usr/bin/time -f "%e" -o build/$(1)/reports/$(2).seconds
-flow_yosys    = $(flow_env) env TMPDIR=/tmp yosys -q -l build/$(1)/logs/$(2).log -c $(3) >/dev/null
+# A failing step prints the end of its console output.
+flow_console  = > build/$(1)/logs/$(2).console 2>&1 || (tail -20 build/$(1)/logs/$(2).console; exit 1)
+flow_yosys    = $(flow_env) env TMPDIR=/tmp yosys -q -l build/$(1)/logs/$(2).log -c $(3) $(flow_console)
 flow_openroad = $(flow_env) openroad -no_init -threads $(FLOW_THREADS) \
-                  -log build/$(1)/logs/$(2).log -exit $(3) >/dev/null
+                  -log build/$(1)/logs/$(2).log -exit $(3) $(flow_console)
 
 # A stage reruns when the content of its inputs changes, never for a date.
 # Each stamp holds the hashes of the stage's inputs, and any setting given
@@ -22,7 +24,7 @@ flow_openroad = $(flow_env) openroad -no_init -threads $(FLOW_THREADS) \
 define flow_stamp
 	@mkdir -p $(@D)/reports $(@D)/logs
 	@sha256sum $(filter-out flow-force,$^) > $@.new
-	@echo "$(1)" >> $@.new
+	$(if $(1),@echo "$(1)" >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
