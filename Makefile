@@ -31,7 +31,7 @@ bench:
 # Function checks of signoff
 # ----------------------------------------------------------------------------
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 function:
 	signoff run signoff/dfu_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/ci/dfu_top_function
