@@ -1,6 +1,27 @@
 include = "signoff/dfu_top.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/dfu_top/1_synth.v"
+odb   = "build/dfu_top/6_final.odb"
+gds   = "build/dfu_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dfu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dfu_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
@@ -13,3 +34,19 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# The partition, hardened on its own and placed four times
+[[macro]]
+name = "dfu_slice"
+lef  = "build/dfu_slice/dfu_slice.lef"
+gds  = "build/dfu_slice/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Scan, stitched after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement; the RTL declares the ports and ties scan_out low"
