@@ -8,6 +8,7 @@ module dfu_tb;
   import dfu_ref_model::*;
 
   localparam int HIT_LATENCY   = 8;
+  localparam int WINDOW_DEPTH  = 24;
   localparam int READY_RISE    = 259;
   localparam int INVALIDATE_READY_RISE = 258;
   localparam int WINDOW_CYCLES = 1000;
@@ -815,6 +816,27 @@ module dfu_tb;
     lanes.pool.push_back({1'b0, make_handle(22'h3FF, 8'(sets[0]), 2'd1)});
   endtask
 
+  // A few lines per bank and slow fills keep the windows full of entries
+  // for the same lines.
+  task automatic hot_line_traffic(int cycles);
+    request_t saved [$];
+    saved = lanes.pool;
+    lanes.pool.delete();
+    for (int bank = 0; bank < 4; bank++)
+      for (int index = 0; index < 6; index++)
+        lanes.pool.push_back({index % 3 == 2, fresh_handle(bank, 33 + 2 * (index % 2))});
+    lanes.traffic       = TRAFFIC_RANDOM;
+    lanes.valid_percent = 90;
+    lanes.set_ready(90);
+    l2.latency_min           = 30;
+    l2.latency_max           = 120;
+    l2.request_ready_percent = 100;
+    l2.fill_valid_percent    = 60;
+    l2.hold                  = 0;
+    step(cycles);
+    lanes.pool = saved;
+  endtask
+
   task automatic random_traffic(int cycles);
     lanes.traffic = TRAFFIC_RANDOM;
     for (int phase = 0; phase < cycles / 200; phase++) begin
@@ -849,7 +871,9 @@ module dfu_tb;
     texel.mode = BEATS_RANDOM;
     prepare_credit_lines();
     fill_random_pool(random_heap);
-    random_traffic(4000);
+    random_traffic(2000);
+    hot_line_traffic(1000);
+    random_traffic(1600);
     stop_traffic();
     quiet_l2();
     drain();
@@ -857,6 +881,8 @@ module dfu_tb;
     check_status_counters();
     lanes.set_ready(100);
     check_credits("random");
+    program_heap(default_config());
+    check_window_capacity("random");
   endtask
 
   // ==========================================================================
@@ -1040,6 +1066,7 @@ module dfu_tb;
 
     program_heap(default_config());
     check_credits("resets");
+    check_window_capacity("resets");
   endtask
 
   // ==========================================================================
@@ -1220,16 +1247,34 @@ module dfu_tb;
   // Test: directed cases
   // ==========================================================================
 
-  // A full window with many landings per lane (R1)
-  task automatic case_r1_window_full();
-    note("directed case r1_window_full");
+  // With the fills held and more distinct lines than window entries, every
+  // entry of every bank must wait for its own miss, so exactly WINDOW_DEPTH
+  // misses per bank reach L2. An entry lost earlier in the run shows here.
+  task automatic fill_windows(string label);
     l2.hold = 1;
     for (int lane = 0; lane < 16; lane++)
       for (int count = 0; count < 8; count++)
-        lanes.push(lane, fresh_handle(0), count % 2);
-    step(120);
+        lanes.push(lane, fresh_handle((lane + count) % 4), count / 4);
+    step(200);
+    if (l2.owed_count() != 4 * WINDOW_DEPTH)
+      fail($sformatf("%s: %0d misses reached L2 from four full windows, not %0d", label,
+                     l2.owed_count(), 4 * WINDOW_DEPTH));
+    check_status_counters();
+  endtask
+
+  task automatic check_window_capacity(string label);
+    quiet_l2();
+    drain();
+    fill_windows(label);
+    quiet_l2();
+    drain();
+  endtask
+
+  // Full windows with many landings per lane, drained in random order (R1)
+  task automatic case_r1_window_full();
+    note("directed case r1_window_full");
+    fill_windows("r1_window_full");
     while (l2.owed_count() != 0 || lanes.directed_left() != 0) begin
-      logic [39:0] address;
       if (l2.owed.size() != 0)
         void'(l2.release_address(l2.owed[random_below(l2.owed.size())].address));
       step(1 + random_below(3));
@@ -1581,6 +1626,7 @@ module dfu_tb;
     case_evictions();
     case_four_broadcasts();
     case_r1_window_full();
+    check_window_capacity("directed");
   endtask
 
   // ==========================================================================
