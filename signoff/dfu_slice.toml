@@ -63,6 +63,11 @@ modes = ["func"]
 output_ns = [0.0, 0.640]
 
 [[timing.port]]
+name = ["cfg_*", "rst_n", "miss_ready", "slice_index*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.600]
