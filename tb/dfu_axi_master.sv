@@ -68,7 +68,6 @@ module dfu_axi_master (
   longint       reads_done;
   longint       abandoned;
   longint       cfg_edges;
-  longint       last_write_response_cycle;
   longint       invalidate_start;
   bit           busy_now;
   bit           busy_before;
@@ -109,7 +108,6 @@ module dfu_axi_master (
     reads_done                = 0;
     abandoned                 = 0;
     cfg_edges                 = 0;
-    last_write_response_cycle = -1;
     invalidate_start          = -1000;
     busy_now                  = 0;
     busy_before               = 0;
@@ -254,7 +252,6 @@ module dfu_axi_master (
           item  = writes.pop_front();
           model = config_write(model, {item.address[11:2], 2'b00}, item.data, item.strobe);
           writes_done++;
-          last_write_response_cycle = cycle;
           write_active  = 0;
           address_taken = 0;
           data_taken    = 0;

@@ -8,12 +8,8 @@ package dfu_ref_model;
   // Sizes and fixed values
   // --------------------------------------------------------------------------
 
-  localparam int LANES        = 16;
-  localparam int BANKS        = 4;
   localparam int RETURN_SLOTS = 10;
   localparam int CREDITS      = 3;
-  localparam int SETS         = 256;
-  localparam int STAGING      = 64;
 
   localparam logic [11:0] REG_CTRL             = 12'h000;
   localparam logic [11:0] REG_STATUS           = 12'h004;

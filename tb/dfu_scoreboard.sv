@@ -41,7 +41,6 @@ module dfu_scoreboard (
   longint      delivered_count [16];
   longint      delivered_total;
   longint      last_taken_cycle     [16];
-  longint      last_delivered_cycle [16];
   longint      last_latency    [16];
   longint      first_taken_cycle    [16];
   longint      l2_request_total;
@@ -57,7 +56,6 @@ module dfu_scoreboard (
       taken_count[lane]          = 0;
       delivered_count[lane]      = 0;
       last_taken_cycle[lane]     = -1;
-      last_delivered_cycle[lane] = -1;
       last_latency[lane]         = -1;
       first_taken_cycle[lane]    = -1;
     end
@@ -142,7 +140,6 @@ module dfu_scoreboard (
             if (history[lane].size() > 64)
               void'(history[lane].pop_front());
             last_latency[lane]         = cycle - pending[lane][0].taken_cycle;
-            last_delivered_cycle[lane] = cycle;
             delivered_count[lane]++;
             delivered_total++;
             void'(pending[lane].pop_front());

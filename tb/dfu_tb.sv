@@ -153,13 +153,11 @@ module dfu_tb;
   logic          checking;
   logic [511:0]  reset_history;
   logic [7:0]    both_reset_history;
-  longint        resets_applied;
 
   initial begin
     checking           = 0;
     reset_history      = '1;
     both_reset_history = '1;
-    resets_applied     = 0;
     rst_n              = 0;
     cfg_rst_n          = 0;
   end
@@ -172,8 +170,6 @@ module dfu_tb;
       last_reset_edge <= cycle;
     reset_history      <= {reset_history[510:0], !(rst_n && cfg_rst_n)};
     both_reset_history <= {both_reset_history[6:0], !rst_n && !cfg_rst_n};
-    if (!(rst_n && cfg_rst_n) && reset_history[0] == 1'b0)
-      resets_applied++;
   end
 
   // Lane readiness through resets, invalidations and their tag sweeps
@@ -626,9 +622,10 @@ module dfu_tb;
     step(4);
     if (scoreboard.outstanding() != 0 || l2.owed_count() != 0)
       fail("requests left at the end of the run");
-    $display("checks %0d, requests %0d, descriptors %0d, L2 requests %0d, fills %0d (%0d stale), texel beats %0d, AXI reads %0d, writes %0d",
+    $display("checks %0d, requests %0d, descriptors %0d, L2 requests %0d, fills %0d (%0d stale), texel beats %0d, AXI reads %0d, writes %0d, cfg_clk phase checks %0d",
              checks, lanes.taken_total, scoreboard.delivered_total, l2.requests_total,
-             l2.fills_total, l2.stale_fills, texel.beats_checked, axi.reads_done, axi.writes_done);
+             l2.fills_total, l2.stale_fills, texel.beats_checked, axi.reads_done, axi.writes_done,
+             phase_checks);
     $display("FIGURE cycles %0d", cycle);
     if (failed)
       $display("BENCH FAIL");
@@ -909,7 +906,6 @@ module dfu_tb;
   task automatic test_resets();
     logic [31:0] handles [$];
     bit          samplers [$];
-    logic [31:0] value;
     heap_config_t second_heap;
 
     bring_up(default_config());
