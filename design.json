@@ -77,6 +77,7 @@
   "spec": "doc/spec.rst",
   "model": "tb/dfu_ref_model.sv",
   "macros": [
+    "dfu_slice",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_256x32",
