@@ -38,3 +38,6 @@ set scan_chains 8
 set signal_layers     M2-M5
 set clock_layers      M4-M5
 set place_density     0.62
+
+# Legalization moves a cell at most 27 um across and 27 um up or down
+set max_displacement  {27 27}

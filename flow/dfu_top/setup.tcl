@@ -37,3 +37,8 @@ set scan_chains 6
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set place_density     0.55
+
+# Legalization may move a cell up to 110 um across and 55 um up or down:
+# buffers of the texel and L2 pins find their rows only in the spine and
+# the north band.
+set max_displacement  {110 55}
