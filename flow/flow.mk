@@ -10,13 +10,15 @@ FLOW_THREADS ?= 3
 FLOW_RTL    := $(wildcard rtl/*.v)
 FLOW_COMMON := flow/lib/platform.tcl flow/lib/common.tcl
 
-# $(call flow_yosys,LEVEL,STEP,SCRIPT) and $(call flow_openroad,LEVEL,STEP,SCRIPT)
-flow_env      = LEVEL=$(1) OUT=build/$(1) /usr/bin/time -f "%e" -o build/$(1)/reports/$(2).seconds
-# A failing step prints the end of its console output.
-flow_console  = > build/$(1)/logs/$(2).console 2>&1 || (tail -20 build/$(1)/logs/$(2).console; exit 1)
-flow_yosys    = $(flow_env) env TMPDIR=/tmp yosys -q -l build/$(1)/logs/$(2).log -c $(3) $(flow_console)
-flow_openroad = $(flow_env) openroad -no_init -threads $(FLOW_THREADS) \
-                  -log build/$(1)/logs/$(2).log -exit $(3) $(flow_console)
+# $(call flow_step,LEVEL,STEP,COMMAND) runs a tool for one level, keeps its
+# console output and its run time in seconds, and prints the end of the
+# output when the tool fails
+flow_step     = start=$$(date +%s); LEVEL=$(1) OUT=build/$(1) $(3) > build/$(1)/logs/$(2).console 2>&1 \
+                  || { tail -20 build/$(1)/logs/$(2).console; exit 1; }; \
+                echo $$(( $$(date +%s) - start )) > build/$(1)/reports/$(2).seconds
+flow_yosys    = $(call flow_step,$(1),$(2),env TMPDIR=/tmp yosys -q -l build/$(1)/logs/$(2).log -c $(3))
+flow_openroad = $(call flow_step,$(1),$(2),openroad -no_init -threads $(FLOW_THREADS) \
+                  -log build/$(1)/logs/$(2).log -exit $(3))
 
 # A stage reruns when the content of its inputs changes, never for a date.
 # Each stamp holds the hashes of the stage's inputs, and any setting given
@@ -113,7 +115,7 @@ build/%/3_1_global_place.stamp: build/%/2_floorplan.odb flow/global_place.tcl $(
 build/dfu_top/3_1_global_place.stamp: build/dfu_slice/dfu_slice.lib
 
 build/%/3_1_global_place.odb: build/%/3_1_global_place.stamp
-	TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN) $(call flow_openroad,$*,3_1_global_place,flow/global_place.tcl)
+	export TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN); $(call flow_openroad,$*,3_1_global_place,flow/global_place.tcl)
 
 build/%/3_place.stamp: build/%/3_1_global_place.odb flow/place.tcl $(FLOW_COMMON) \
     flow/%/setup.tcl constraints/%_func.sdc flow-force
