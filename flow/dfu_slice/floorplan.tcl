@@ -123,8 +123,8 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # Pins
 # ----------------------------------------------------------------------------
 
-set height [expr {$die_height}]
-set width [expr {$die_width}]
+set height $die_height
+set width $die_width
 
 # Lanes on the west edge, lane 0 to the north, each lane's ports together
 set lane_ports {}

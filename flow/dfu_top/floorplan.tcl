@@ -72,7 +72,6 @@ dict for {index inst} $slices {
   $inst setPlacementStatus FIRM
 }
 set spine_centre [expr {$west_x + $slice_width + $spine_width / 2}]
-set band_bottom [expr {$north_y + $slice_height}]
 
 # ----------------------------------------------------------------------------
 # Staging macros in the north band
