@@ -11,7 +11,7 @@ corner.
 
 ![Slice placement](runs/place_slice.png)
 
-The picture is the slice after detailed placement (run P1 in `runs/runs.rst`).
+The picture is the slice after placement (run P1 in `runs/runs.rst`); the top's placement is `runs/place_top.png`.
 The design is not routed yet and is **not signed off**.
 
 ## Targets and results
@@ -31,6 +31,7 @@ so far. Figures come from commit `a63b0cd` unless the run says otherwise.
 | Cells at the top | about 14,000 (ceiling 28,000) | 11,226 synthesized | run S1 |
 | Slice outline | 3:2 at 46 % starting utilization | 223.8 x 149.0 um | run P1 |
 | Slice setup slack at SS, placed | >= -47 ps (trial), >= 0 (sign-off) | -605 ps | run P1 |
+| Top setup slack at SS, placed | >= -47 ps (trial), >= 0 (sign-off) | -386 ps (own logic -33 ps) | run P2 |
 | SLVT share per level | <= 28 % | 5.9 % slice, 0 % top | runs P1, S1 |
 | Routing, DRC, LVS, IR drop, hold | sign-off | not run yet | |
 
@@ -44,10 +45,10 @@ and floorplan of the top.
 
 Open:
 
-- Timing. The slice misses 940 ps by 605 ps after placement. The worst paths
-  run through the window's pick loop (entry queue head, pick, merge, the
-  lookup stage's lane mask) and the admission's same-line matrix. The loop
-  must be restructured in the RTL (`runs/runs.rst`, record P1).
+- Timing. The slice misses 940 ps by 605 ps after placement, in the window's
+  admission and in the pick loop; the top's worst path ends at the slices'
+  `miss_ready` pins. Both need RTL changes, listed in the run record of the
+  first placement (`runs/first_placement.rst`).
 - Size. A slice synthesizes to about 2.8 times the planned 26,000 cells, and
   beyond the 52,000 ceiling of its limits once placed. A window depth of 16
   would leave the staging unable to overflow (four banks of 16 entries cannot
