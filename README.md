@@ -11,7 +11,7 @@ corner.
 
 ![Slice placement](runs/place_slice.png)
 
-The picture is the slice after placement (run P1 in `runs/runs.rst`); the top's placement is `runs/place_top.png`.
+The picture is the slice after placement (run P1 of the run table in `runs/`); the top's placement is `runs/place_top.png`.
 The design is not routed yet and is **not signed off**.
 
 ## Targets and results
@@ -47,14 +47,14 @@ Open:
 
 - Timing. The slice misses 940 ps by 605 ps after placement, in the window's
   admission and in the pick loop; the top's worst path ends at the slices'
-  `miss_ready` pins. Both need RTL changes, listed in the run record of the
-  first placement (`runs/first_placement.rst`).
+  `miss_ready` pins. Both need RTL changes, listed in the run record "First
+  placement of the slice and the top".
 - Size. A slice synthesizes to about 2.8 times the planned 26,000 cells, and
   beyond the 52,000 ceiling of its limits once placed. A window depth of 16
   would leave the staging unable to overflow (four banks of 16 entries cannot
   outnumber 64 staging entries), so W stays at the planned 24 for now; W = 17
   synthesized to 65,551 cells. The corrected size is recorded in the
-  specification, section Sizes and margins.
+  specification, section 13 (Sizes and margins).
 - Top placement, scan stitching, clock trees, routing and the whole sign-off
   run of both levels have not been done.
 - The slice's `slice_index` paths carry a two-cycle bound because the index
