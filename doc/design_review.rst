@@ -106,4 +106,27 @@ The request landing register of the specification, section 2, was added after
 the review because the admission step did not fit one cycle. It spends one of
 the two spare cycles of the hit latency (8 of 9) and lengthens the credit loop
 to 3 cycles. As the fix of R9 requires, the credits and landing queues were
-raised to 3 in the same change. This change has not had a review of its own.
+raised to 3 in the same change.
+
+The change was then reviewed in the same way, by a reviewer who had no part in
+it and was given the requirements, the plan and the change. The reviewer
+worked the credit loop cycle by cycle for one lane streaming to one bank and
+for the merged workload with its uneven splits, the landing-queue depth
+against the credits, the return slots against the slot lifetime at 8 and 9
+cycles, the per-lane entry queues, the distinct workload and both resets in
+mid-traffic. All passed. The one finding is listed below.
+
+=====  ======================================  ========  ====================================  ========================================
+Item   Failing case                            Severity  Fix                                   Covered by
+=====  ======================================  ========  ====================================  ========================================
+R13    The third credit adds 16 landing        Minor     The specification carries the         The first synthesis count
+       entries of 31 bits per slice (about               8-cycle table, C = 3 and the          (specification, section 13.4). The bank
+       500 flip-flops and 1,000 cells), and              landing queues in its sizes. The      model keeps its cut of one credit and
+       documents that still state a 7-cycle              returned credit is used across the    no landing stage, stated in the
+       latency and C = 2 would describe a                top without a register, so it is      specification, section 14.3.
+       pipeline that is not built. R = 10                the longest unregistered crossing     ``+test=latency`` (8 cycles, and one lane
+       leaves one spare slot at 8 cycles and             and is timed with the slice's         streaming to one bank accepted every
+       none at 9.                                        credit-input budget. A register on    cycle).
+                                                         ``credit_in`` would raise C and the
+                                                         landing queues to 4.
+=====  ======================================  ========  ====================================  ========================================
