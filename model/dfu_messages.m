@@ -62,7 +62,7 @@ var
   staging   : array[StageId] of record valid : boolean; bank : Bank; entry : EntryId; data : Data; end;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 function memory(b : Bank; x : Line) : Data;
