@@ -56,7 +56,8 @@ module dfu_bank #(
   wire [127:0]  fill_word;
   wire [15:0]   access_lanes;
   wire          result_hit;
-  wire [15:0]   lookup_lanes;
+  wire [15:0]   commit;
+  wire [15:0]   restore;
 
   dfu_landing #(
     .CREDITS (CREDITS)
@@ -96,7 +97,8 @@ module dfu_bank #(
     .fill_word      (fill_word),
     .access_lanes   (access_lanes),
     .result_hit     (result_hit),
-    .lookup_lanes   (lookup_lanes),
+    .commit         (commit),
+    .restore        (restore),
     .miss_valid     (miss_valid),
     .miss_ready     (miss_ready),
     .miss_sampler   (miss_sampler),
@@ -127,7 +129,8 @@ module dfu_bank #(
     .fill_data      (fill_word),
     .access_lanes   (access_lanes),
     .result_hit     (result_hit),
-    .lookup_lanes   (lookup_lanes),
+    .commit         (commit),
+    .restore        (restore),
     .bcast          (bcast)
   );
 
