@@ -182,6 +182,7 @@ procedure clock_edge(var m : BankModel; send : LaneMask; chosen_line : LineChoic
                      arrival : 0..ENTRIES);
 var
   head          : array[Lane] of record valid : boolean; entry : EntryId; end;
+  lru_before    : Way;
   was_free      : EntryMask;
   was_waiting   : EntryMask;
   committed     : array[Lane] of 0..QUEUE_DEPTH;
@@ -219,6 +220,7 @@ begin
     endif;
     committed[l] := m.lane_queue[l].count;
   end;
+  lru_before := m.lru;
   for e : EntryId do
     was_free[e] := m.entry[e].state = FREE;
     was_waiting[e] := m.entry[e].state = WAITING;
@@ -242,10 +244,13 @@ begin
   end;
 
   -- pick and merge
+  -- A parked entry counts only from the first slot of a lane queue. That
+  -- slot stays until the lookup delivered from it has its result, so an
+  -- entry reached by an advanced head waits one more edge.
   for e : EntryId do
     eligible[e] := m.entry[e].state = QUEUED |
       m.entry[e].state = PARKED &
-      exists l : Lane do head[l].valid & head[l].entry = e & m.entry[e].mask[l] end;
+      exists l : Lane do m.lane_queue[l].count > 0 & m.lane_queue[l].slot[0] = e end;
   end;
   pick_any := exists e : EntryId do eligible[e] end;
   undefine oldest;
@@ -374,8 +379,11 @@ begin
   elsif next_op = FILL_WRITE then
     assert m.entry[m.fill.entry].state = WAITING & m.entry[m.fill.entry].requester
       "fill for an entry that is not waiting for it";
+    -- The fill takes its way from the bit as it was before this edge, and
+    -- its update replaces that of a hit at the same edge, so a fill can
+    -- evict the line that has just hit.
     line := m.entry[m.fill.entry].line;
-    way := m.lru;
+    way := lru_before;
     assert !exists w : Way do m.tags[w].valid & m.tags[w].tag = line end
       "fill of a line already present";
     m.tags[way].valid := true;

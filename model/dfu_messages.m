@@ -193,12 +193,7 @@ end;
 -- Banks
 -- ============================================================================
 
-ruleset b : Bank; l : Lane; e : EntryId do
-rule "bank admits a landing request"
-  bank[b].landing[l].count > 0 &
-  bank[b].lane_queue[l].count < QUEUE_DEPTH &
-  bank[b].entry[e].state = FREE
-==>
+procedure open_entry(b : Bank; e : EntryId; x : Line);
 begin
   for j : EntryId do
     if bank[b].entry[j].state != FREE then
@@ -209,10 +204,15 @@ begin
   bank[b].older[e][e] := false;
   alias n : bank[b].entry[e] do
     n.state := QUEUED;
-    n.line := bank[b].landing[l].line[0];
-    for k : Lane do n.mask[k] := k = l; end;
+    n.line := x;
+    for k : Lane do n.mask[k] := false; end;
     n.requester := false;
   end;
+end;
+
+procedure admit_lane(b : Bank; l : Lane; e : EntryId);
+begin
+  bank[b].entry[e].mask[l] := true;
   alias q : bank[b].lane_queue[l] do
     q.slot[q.count] := e;
     q.count := q.count + 1;
@@ -228,6 +228,35 @@ begin
 
   assert credits[l][b] < CREDITS "credit returned to a lane that holds them all";
   credits[l][b] := credits[l][b] + 1;
+end;
+
+ruleset b : Bank; l : Lane; e : EntryId do
+rule "bank admits a landing request"
+  bank[b].landing[l].count > 0 &
+  bank[b].lane_queue[l].count < QUEUE_DEPTH &
+  bank[b].entry[e].state = FREE
+==>
+begin
+  open_entry(b, e, bank[b].landing[l].line[0]);
+  admit_lane(b, l, e);
+end;
+end;
+
+-- landing heads of one line at one edge share an entry
+ruleset b : Bank; e : EntryId; x : Line do
+rule "bank admits both lanes for one line together"
+  bank[b].entry[e].state = FREE &
+  forall l : Lane do
+    bank[b].landing[l].count > 0 &
+    bank[b].lane_queue[l].count < QUEUE_DEPTH &
+    bank[b].landing[l].line[0] = x
+  end
+==>
+begin
+  open_entry(b, e, x);
+  for l : Lane do
+    admit_lane(b, l, e);
+  end;
 end;
 end;
 
