@@ -660,25 +660,26 @@ register, cancel and bypass. Both check the data of every descriptor, per-lane
 order, request conservation and freedom from hangs. The message model also
 checks that credits are conserved and that an idle lane holds all of them.
 
-The sizes and results are listed below, from runs with 2 verifier threads.
+The sizes and results are listed below, from runs of the models of commit
+753ac50 with 2 verifier threads.
 
 =======  ==============================================  ========  =======  =========================
 Model    Size                                            States    Time     Result
 =======  ==============================================  ========  =======  =========================
-Message  2 lanes, 2 banks, 3-entry windows, lane queues  735,729   51 s     No error, liveness proved
+Message  2 lanes, 2 banks, 3-entry windows, lane queues  815,501   61 s     No error, liveness proved
          2 deep, 1 credit per lane and bank, 2 return
          slots per lane, 2 staging entries, 2 lines per
          bank
-Bank     1 bank, 2 lanes, 3-entry window, lane queues 3  561,936   109 s    No error, every state
+Bank     1 bank, 2 lanes, 3-entry window, lane queues 3  641,770   109 s    No error, every state
          deep, 1 set of 2 ways, 4 lines in that set,                        drains within 40 edges
          lane 0 with 3 slots and any line, lane 1 with
          1 slot and 2 of the lines
 =======  ==============================================  ========  =======  =========================
 
-``make model`` takes about 3 minutes in all. The liveness check of rumur did
-not finish for the bank model, so that model runs each state forward with no
-new requests and every fill returned at once, and requires every request to be
-answered within 40 edges.
+``make model`` takes about 3.5 minutes in all, compilation included. The
+liveness check of rumur did not finish for the bank model, so that model runs
+each state forward with no new requests and every fill returned at once, and
+requires every request to be answered within 40 edges.
 
 14.2 Findings
 -------------
@@ -711,6 +712,14 @@ parked by the fill, and the lookup's entries wait with no miss outstanding and
 hang. Serving the missed lookup's entries in the fill write itself also passes,
 but it puts the compare result into the entry update of the same cycle, so the
 bypass is kept.
+
+The bank model follows the RTL in two rules of the window and the tags. A
+parked entry is eligible only while it is in the first slot of a lane queue.
+That slot moves at the lookup result, not at the pick, so a parked entry that
+a lane's advanced head has reached is picked one edge later. A fill write takes
+its way from the replacement bit as it stood before the edge, so the line that
+hits at the same edge can be the one that the fill evicts. In the message model
+the landing heads of both lanes for one line can also open one entry together.
 
 With the rules of sections 4 and 5 neither model finds an error at its size.
 
