@@ -32,9 +32,11 @@ report_corner_timing $out/reports/5_1_grt_before_repair_timing.txt
 
 # Setup, slews and loads were repaired after the tree. Here only hold is
 # mended: repair_design on global-route parasitics ran 12 minutes on the
-# slice without finishing.
+# slice without finishing. Hold repair is bounded too, because on a
+# congested slice it made no progress in 10 minutes, and what it leaves
+# goes to the ECO stage on the routed database.
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_repair_iterations -verbose
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $out/reports/5_1_grt_repair_congestion.rpt
@@ -61,6 +63,7 @@ save_stage 5_1_grt
 
 set top_layer [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter $route_end_iterations \
   -output_drc $out/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 set antennas [check_antennas -report_file $out/reports/5_route_antennas.txt]

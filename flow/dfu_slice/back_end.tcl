@@ -35,6 +35,11 @@ set route_adjustments {
 }
 set route_bottom_layer M1
 
+# Hold repair on global-route parasitics stops after this many iterations,
+# and detailed routing after this many passes, with what is left reported
+set hold_repair_iterations 400
+set route_end_iterations   30
+
 # Each congestion iteration of the slice took 45 s at first and 150 s by
 # the tenth. Most of the overflow lies over the SRAM cluster, where M2 and
 # M4 have no capacity, and more iterations cannot move it.

@@ -47,8 +47,11 @@ puts [format "slice outline %.3f x %.3f um" $die_width $die_height]
 
 # The six SRAMs stand against the north edge in four columns, pin edges
 # facing across two channels: image data ways 0 and 1 across the first,
-# sampler data and tags across the second. The cluster ends short of the
-# spine edge so that the window and pick fit between it and the spine.
+# sampler data and tags across the second. M2 to M4 are blocked over the
+# macros and M5 runs only north-south, so no horizontal route can cross
+# the cluster. It therefore stands in the north-east corner, where only a
+# strip for the east edge's miss, fill and configuration pins lies beyond
+# it, and the window and pick sit south of it by the spine edge.
 set way_data [macros_of fakeram_256x128]
 set sampler_data [macros_of fakeram_256x64]
 set sampler_tag {}
@@ -80,14 +83,18 @@ set columns [list \
   [list $way_tags R0]]
 
 set cluster_width 0.0
+set cluster_height 0.0
 foreach {column gap} [concat $columns 0] {
   set widest 0.0
+  set stacked 0.0
   foreach inst [lindex $column 0] {
     set widest [expr {max($widest, [macro_width $inst])}]
+    set stacked [expr {$stacked + [macro_height $inst]}]
   }
   set cluster_width [expr {$cluster_width + $widest + $gap}]
+  set cluster_height [expr {max($cluster_height, $stacked)}]
 }
-set cluster_east [snap [expr {$core_left + 0.78 * ($core_right - $core_left)}] 0.054]
+set cluster_east [snap [expr {$core_right - $spine_strip}] 0.054]
 set x [expr {$cluster_east - $cluster_width}]
 
 foreach {column gap} [concat $columns 0] {
@@ -110,6 +117,20 @@ foreach {column gap} [concat $columns 0] {
   }
   set x [expr {$x + $widest + $gap}]
 }
+
+# ----------------------------------------------------------------------------
+# Placement keep-out around the cluster
+# ----------------------------------------------------------------------------
+
+# Cells beside the cluster or in its channels pull SRAM nets sideways, and
+# those would have to cross a macro. The channels and the east strip are
+# kept for wires, and a band west of the cluster is kept free, so that the
+# datapath is placed below the channels' south mouths.
+set cluster_bottom [expr {$core_top - $cluster_height}]
+set keep_out [list [expr {$cluster_east - $cluster_width - $cluster_keep_out}] \
+  [expr {$cluster_bottom - $macro_halo}] $core_right $core_top]
+odb::dbBlockage_create $block {*}[lmap value $keep_out {expr {round($value * $micron)}}]
+puts [format "cluster keep-out %.3f %.3f %.3f %.3f um" {*}$keep_out]
 
 # ----------------------------------------------------------------------------
 # Rows and taps
@@ -141,10 +162,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
 place_port_group [lreverse $lane_ports] west 1.0 [expr {$height - 1.0}] M4
 
 # East edge: own buses near the south-east corner, the horizontal
-# neighbour's above them, misses, fills and configuration in the north half
-place_port_group [port_bits req_out_* bcast_out* credit_out*] east 1.0 [expr {0.25 * $height}] M4
-place_port_group [port_bits req_in_h_* bcast_in_h* credit_in_h*] east [expr {0.26 * $height}] [expr {0.50 * $height}] M4
-place_port_group [port_bits miss_* fill_* cfg_*] east [expr {0.52 * $height}] [expr {$height - 1.0}] M4
+# neighbour's above them, and misses, fills and configuration on top, as
+# close under the cluster as every other M4 track allows. A pin beside the
+# cluster would pull its route across the macros.
+place_port_group [port_bits req_out_* bcast_out* credit_out*] east 1.0 [expr {0.19 * $height}] M4
+place_port_group [port_bits req_in_h_* bcast_in_h* credit_in_h*] east [expr {0.195 * $height}] [expr {0.38 * $height}] M4
+place_port_group [port_bits miss_* fill_* cfg_*] east [expr {0.385 * $height}] [expr {0.54 * $height}] M4
 
 # South edge: the vertical neighbour's buses, the diagonal neighbour's near
 # the corner, and clock, reset, scan and index at the corner itself

@@ -32,6 +32,13 @@ set core_margin       0.540
 set macro_halo        1.080
 set channel_width     {14.040 12.096}
 
+# Strip between the cluster and the spine edge for the routes of the
+# east pins that stand beside the cluster's lowest 12 um
+set spine_strip       8.100
+
+# Band kept free of cells west of the cluster
+set cluster_keep_out  20.000
+
 # Scan chains of the slice
 set scan_chains 8
 

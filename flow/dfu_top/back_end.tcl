@@ -26,6 +26,11 @@ set route_adjustments {
   M7 0.15
 }
 set route_bottom_layer M1
+
+# Hold repair on global-route parasitics stops after this many iterations,
+# and detailed routing after this many passes, with what is left reported
+set hold_repair_iterations 400
+set route_end_iterations   30
 set route_congestion_iterations 10
 
 # ----------------------------------------------------------------------------
