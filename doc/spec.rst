@@ -165,7 +165,10 @@ and its landing queue and credits hold it back.
 
 Each cycle the pick selects the oldest eligible entry and merges every eligible
 entry for the same line. An entry is eligible if it is queued, or if it is
-parked and at least one of its lanes is at the head of that lane's queue. The
+parked and holds the first occupied slot of one of its lanes' queues. That slot
+moves only when a lookup result is known, one edge after the pick, so a parked
+entry behind a delivered one of the same lane becomes eligible two edges after
+that pick. The
 lanes of the merged entries that are at their queue heads are delivered, and
 the broadcast mask carries one bit for each of them. The other lanes of a
 merged entry are looked up but not delivered.
@@ -457,10 +460,14 @@ delivery registers, on the texel stages and on the configuration clock.
 ============
 
 Each slice is a 3:2 rectangle at 46 % starting utilization, counting standard
-cells and macros over the core area. The six SRAMs form one cluster against the
-slice's north edge (north-west view) with their pin edges facing a datapath
-channel between them. The window and pick sit between the cluster and the spine
-edge, and the intake, return buffers and unpack sit along the lane edge. The
+cells and macros over the core area. The six SRAMs form one cluster in the
+slice's north-east corner (north-west view), in four columns whose pin edges
+face two datapath channels. The macros block M2 to M4, and M5 runs only north
+to south, so no horizontal route can cross the cluster. With the cluster in the
+corner, only a 16.2 um strip for the routes of the east edge's northern pins
+lies between it and the spine edge, and no other route has to pass it. The
+window and pick sit south of the cluster by the spine edge, and the intake,
+return buffers and unpack sit along the lane edge. The
 slices are placed as north-west R0, north-east MY, south-west MX and south-east
 R180, so each inner edge faces its neighbour.
 
@@ -474,7 +481,7 @@ Own requests, broadcast and credits                 Near the south-east corner
 From the horizontal neighbour                       East
 From the vertical neighbour                         South
 From the diagonal neighbour                         Near the south-east corner
-Misses, fills and configuration                     East, northern half
+Misses, fills and configuration                     East, under the cluster
 ``clk``                                             South-east corner
 ==================================================  ==============================
 
