@@ -50,5 +50,8 @@ set signal_layers     M2-M5
 set clock_layers      M4-M5
 set place_density     0.62
 
-# Legalization moves a cell at most 27 um across and 27 um up or down
-set max_displacement  {27 27}
+# Legalization moves a cell at most 60 um across and 90 um up or down.
+# Repair puts buffers on long wires wherever the wire runs, also deep in
+# the keep-out around the SRAM cluster, which is 115 x 85 um, and with a
+# limit of 27 um 80 of them found no site.
+set max_displacement  {60 90}
