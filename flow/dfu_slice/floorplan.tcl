@@ -140,6 +140,20 @@ puts [format "cluster keep-out %.3f %.3f %.3f %.3f um" {*}$keep_out]
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Taps in the keep-out serve no cell, and the placement check counts them
+# as off the rows, also those that only reach into it
+lassign [lmap value $keep_out {expr {round($value * $micron)}}] keep_left keep_bottom keep_right keep_top
+set removed 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq $tap_cell && [$box xMax] > $keep_left && [$box yMax] > $keep_bottom
+      && [$box xMin] < $keep_right && [$box yMin] < $keep_top} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "taps removed from the keep-out: $removed"
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
