@@ -79,7 +79,7 @@ foreach macro $macros {
 }
 set layouts [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
 foreach box $black_boxes {
-  lappend lefs build/$box/$box.lef
+  lappend lefs [block_view $box $box.lef]
   lappend layouts build/$box/6_final.gds
 }
 exec $::env(PYTHON_EXE) $flow_dir/stream.py --design $design --def $out/6_final.def \

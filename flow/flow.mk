@@ -7,6 +7,12 @@
 # so the flow never takes more than twice this, six threads.
 FLOW_THREADS ?= 3
 
+# Views of the slice that the top is built on: the routed slice's, or
+# with SLICE_VIEWS=build/dfu_slice/cts_views those of its clock tree, so
+# that the top's back end can run while the slice is being routed
+SLICE_VIEWS ?= build/dfu_slice
+export BLOCK_VIEWS := $(SLICE_VIEWS)
+
 FLOW_RTL    := $(wildcard rtl/*.v)
 FLOW_COMMON := flow/lib/platform.tcl flow/lib/common.tcl
 
@@ -110,7 +116,7 @@ build/%/2_floorplan.stamp: build/%/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) \
     constraints/%_func.sdc flow-force
 	$(flow_stamp)
 
-build/dfu_top/2_floorplan.stamp: build/dfu_slice/dfu_slice.lef
+build/dfu_top/2_floorplan.stamp: $(SLICE_VIEWS)/dfu_slice.lef
 
 build/%/2_floorplan.odb: build/%/2_floorplan.stamp
 	$(call flow_openroad,$*,2_floorplan,flow/floorplan.tcl)
@@ -124,7 +130,7 @@ build/%/3_1_global_place.stamp: build/%/2_floorplan.odb flow/global_place.tcl $(
     flow/%/setup.tcl constraints/%_func.sdc flow-force
 	$(call flow_stamp,timing_driven $(FLOW_TIMING_DRIVEN))
 
-build/dfu_top/3_1_global_place.stamp: build/dfu_slice/dfu_slice.lib
+build/dfu_top/3_1_global_place.stamp: $(SLICE_VIEWS)/dfu_slice.lib
 
 build/%/3_1_global_place.odb: build/%/3_1_global_place.stamp
 	export TIMING_DRIVEN=$(FLOW_TIMING_DRIVEN); $(call flow_openroad,$*,3_1_global_place,flow/global_place.tcl)
@@ -165,8 +171,8 @@ build/%/6_final.odb build/%/6_final.gds build/%/6_final.v build/%/6_final.spef: 
 	$(call flow_openroad,$*,6_final,flow/final.tcl)
 
 # The top is timed, repaired and streamed with the routed slice
-build/dfu_top/4_cts.stamp: build/dfu_slice/dfu_slice_slow.lib build/dfu_slice/dfu_slice_fast.lib \
-    build/dfu_slice/dfu_slice_typical.lib
+build/dfu_top/4_cts.stamp: $(SLICE_VIEWS)/dfu_slice_slow.lib $(SLICE_VIEWS)/dfu_slice_fast.lib \
+    $(SLICE_VIEWS)/dfu_slice_typical.lib
 build/dfu_top/6_final.stamp: build/dfu_slice/6_final.gds
 
 # ----------------------------------------------------------------------------
@@ -201,6 +207,21 @@ build/dfu_slice/dfu_slice_floorplan.lef: build/dfu_slice/2_floorplan.odb flow/ab
 # The top's floorplan and placement read the slice's slow view under its
 # plain name
 build/dfu_slice/dfu_slice.lib: build/dfu_slice/dfu_slice_slow.lib
+	cp $< $@
+
+# The slice's views from its clock tree, with wires estimated from the
+# placement, and the floorplan's abstract, which has the routed one's
+# outline, pins and blocked layers
+build/dfu_slice/cts_views/dfu_slice_%.lib: build/dfu_slice/4_cts.odb flow/views.tcl $(FLOW_COMMON) \
+    flow/lib/corners.tcl constraints/dfu_slice_func.sdc
+	mkdir -p $(@D)
+	export CORNER=$* VIEW_STAGE=4_cts VIEW_DIR=$(@D); $(call flow_openroad,dfu_slice,cts_views_$*,flow/views.tcl)
+
+build/dfu_slice/cts_views/dfu_slice.lib: build/dfu_slice/cts_views/dfu_slice_slow.lib
+	cp $< $@
+
+build/dfu_slice/cts_views/dfu_slice.lef: build/dfu_slice/dfu_slice_floorplan.lef
+	mkdir -p $(@D)
 	cp $< $@
 
 # Stage outputs are kept when a later stage fails

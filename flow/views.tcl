@@ -11,8 +11,16 @@ set corner $::env(CORNER)
 foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
-read_db $out/6_final.odb
-read_spef $out/6_final.spef
+
+# The routed database with its parasitics, or with VIEW_STAGE another
+# stage with wires estimated from the placement. Those views go to their
+# own folder, VIEW_DIR.
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $out}]
+read_db $out/$stage.odb
+if {$stage eq "6_final"} {
+  read_spef $out/6_final.spef
+}
 
 # The view is written from a copy of the SDC without port drivers, which
 # write_timing_model would otherwise count into every arc
@@ -31,6 +39,10 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $view_sdc
 source $platform_dir/setRC.tcl
+if {$stage ne "6_final"} {
+  estimate_parasitics -placement
+}
 
-report_clock_latency -include_internal_latency > $out/views/$design\_$corner\_latency.txt
-write_timing_model -library_name $design\_$corner -cell_name $design $out/$design\_$corner.lib
+file mkdir $view_dir
+report_clock_latency -include_internal_latency > $view_dir/$design\_$corner\_latency.txt
+write_timing_model -library_name $design\_$corner -cell_name $design $view_dir/$design\_$corner.lib

@@ -15,6 +15,15 @@ suppress_message PPL 70
 
 # Slow-corner Liberty of the cells, the level's macros and, at the top, the
 # slice's timing model once the slice is placed
+# Folder of a hardened block's views: the routed block's own, or another
+# named by BLOCK_VIEWS, such as the views of its clock tree
+proc block_view {box name} {
+  if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) ne ""} {
+    return $::env(BLOCK_VIEWS)/$name
+  }
+  return build/$box/$name
+}
+
 proc read_libraries {} {
   foreach lib $::slow_libs {
     read_liberty $lib
@@ -23,7 +32,7 @@ proc read_libraries {} {
     read_liberty [macro_lib $macro]
   }
   foreach box $::black_boxes {
-    set view build/$box/$box.lib
+    set view [block_view $box $box.lib]
     if {[file exists $view]} {
       read_liberty $view
     } else {
@@ -41,7 +50,7 @@ proc read_physical {} {
     read_lef [macro_lef $macro]
   }
   foreach box $::black_boxes {
-    read_lef build/$box/$box.lef
+    read_lef [block_view $box $box.lef]
   }
 }
 

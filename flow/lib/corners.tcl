@@ -21,7 +21,7 @@ proc corner_libs {corner} {
     lappend libs [macro_lib $macro]
   }
   foreach box $::black_boxes {
-    lappend libs build/$box/${box}_$corner.lib
+    lappend libs [block_view $box ${box}_$corner.lib]
   }
   return $libs
 }
