@@ -139,11 +139,19 @@ foreach bterm [$block getBTerms] {
     -pin_size {0.240 0.024} -force_to_die_boundary
 }
 
-# Texel bus on M7 over the middle of the north and south edges
+# Texel bus on M7 over the middle of the north and south edges, half on
+# each side of the spine. No texel wire then runs down the spine, which
+# is kept for the fill, miss and configuration wires of the south slices.
 set texel_low [expr {$spine_centre - $texel_pin_span / 2}]
 set texel_high [expr {$spine_centre + $texel_pin_span / 2}]
-place_port_group [port_bits texel_in_*] north $texel_low $texel_high M7
-place_port_group [port_bits texel_out_*] south $texel_low $texel_high M7
+set texel_west_end [expr {$west_x + $slice_width - $texel_spine_clearance}]
+set texel_east_start [expr {$east_x + $texel_spine_clearance}]
+foreach {group edge} {texel_in_* north texel_out_* south} {
+  set ports [port_bits $group]
+  set half [expr {([llength $ports] + 1) / 2}]
+  place_port_group [lrange $ports 0 [expr {$half - 1}]] $edge $texel_low $texel_west_end M7
+  place_port_group [lrange $ports $half end] $edge $texel_east_start $texel_high M7
+}
 
 # North edge on M5: configuration, resets and scan to the west of the
 # staging macros, the clock over the spine, L2 to the east
@@ -152,6 +160,133 @@ set east_start [expr {$right_x + $macro_width + 2.0}]
 place_port_group [port_bits scan_* axi_* cfg_* rst_n] north 2.0 $west_end M5
 place_port_group [list clk] north [expr {$spine_centre - 0.5}] [expr {$spine_centre + 0.5}] M5
 place_port_group [port_bits l2_*] north $east_start [expr {$die_width - 2.0}] M5
+
+# ----------------------------------------------------------------------------
+# Texel stages
+# ----------------------------------------------------------------------------
+
+# Each bit is a chain from texel_out back to texel_in: inverter, stage 2
+# flop, inverter, stage 1 flop
+proc texel_chain {bit} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "texel_out_data\[$bit\]"] getNet]
+  set chain {}
+  while {![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getName] ne "texel_in_data\[$bit\]"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength $chain] == 4} {
+      error "texel bit $bit is not a two-stage chain"
+    }
+    lappend chain $driver
+    set input [$driver findITerm D]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    set net [$input getNet]
+  }
+  if {[llength $chain] != 4} {
+    error "texel bit $bit is not a two-stage chain"
+  }
+  return $chain
+}
+
+# Rows inside a box as {y orientation origin low high}, in dbu
+proc rows_in {x_low y_low x_high y_high} {
+  set found {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y_low || [$box yMax] > $y_high || [$box xMax] <= $x_low || [$box xMin] >= $x_high} {
+      continue
+    }
+    lappend found [list [$box yMin] [$row getOrient] [$box xMin] \
+      [expr {max($x_low, [$box xMin])}] [expr {min($x_high, [$box xMax])}]]
+  }
+  return [lsort -integer -index 0 $found]
+}
+
+# Cells already in a row, as {low high} in dbu
+proc occupied {y} {
+  if {[dict exists $::occupied $y]} {
+    return [dict get $::occupied $y]
+  }
+  return {}
+}
+proc is_free {x y width} {
+  foreach span [occupied $y] {
+    if {[lindex $span 0] < $x + $width + $::texel_reserve && [lindex $span 1] + $::texel_reserve > $x} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Stage 1 stands in the north band under the texel_in pins, below the
+# staging macros, and stage 2 in the middle rows of the east-west channel.
+# Each bit's flop and inverter sit on the column of its pins, so the bus
+# crosses the slices straight down on M7. Placed freely, the flops and
+# inverters filled the spine from the band to the south edge, and the
+# texel wires crowded the crossbar's pins out of it.
+set band_bottom [expr {round(($north_y + $slice_height + $macro_halo) * $micron)}]
+set channel_middle [expr {($south_y + $slice_height + $north_y) / 2}]
+set stage_height [expr {round($texel_stage_height * $micron)}]
+set stage_rows [dict create \
+  1 [list $band_bottom [expr {$band_bottom + $stage_height}]] \
+  2 [list [expr {round($channel_middle * $micron) - $stage_height / 2}] \
+          [expr {round($channel_middle * $micron) + $stage_height / 2}]]]
+
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[string match TAP* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Repair sizes the inverters up in place, so six free sites are kept
+# beside each flop and inverter pair
+set texel_reserve [expr {6 * $site_width}]
+
+set bits [llength [port_bits texel_out_data*]]
+set half [expr {([llength [port_bits texel_out_*]] + 1) / 2}]
+foreach {first last x_low x_high} [list 0 [expr {$half - 1}] $texel_low $texel_west_end \
+                                        $half [expr {$bits - 1}] $texel_east_start $texel_high] {
+  foreach stage {1 2} {
+    lassign [dict get $stage_rows $stage] y_low y_high
+    set rows [rows_in [expr {round($x_low * $micron)}] $y_low [expr {round($x_high * $micron)}] $y_high]
+    set columns [expr {int(ceil(double($last - $first + 1) / [llength $rows]))}]
+    set pitch [expr {($x_high - $x_low) * $micron / $columns}]
+    for {set bit $first} {$bit <= $last} {incr bit} {
+      lassign [texel_chain $bit] out_inverter stage2 mid_inverter stage1
+      set cells [expr {$stage == 1 ? [list $stage1 $mid_inverter] : [list $stage2 $out_inverter]}]
+      set width 0
+      foreach inst $cells {
+        incr width [[$inst getMaster] getWidth]
+      }
+      set index [expr {$bit - $first}]
+      lassign [lindex $rows [expr {$index % [llength $rows]}]] y orientation origin row_low row_high
+      set x [expr {$row_low + int($index / [llength $rows]) * $pitch}]
+      set x [expr {$origin + int(ceil(($x - $origin) / $site_width)) * $site_width}]
+      while {![is_free $x $y $width]} {
+        incr x $site_width
+      }
+      if {$x + $width > $row_high} {
+        error "texel stage $stage of bit $bit does not fit its rows"
+      }
+      dict lappend occupied $y [list $x [expr {$x + $width}]]
+      foreach inst $cells {
+        $inst setOrient $orientation
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr x [[$inst getMaster] getWidth]
+      }
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -28,8 +28,12 @@ set north_band_height 34.020
 set die_margin        2.160
 set macro_halo        1.080
 
-# Texel pins spread over this length of the north and south edges
-set texel_pin_span    70.000
+# Texel pins spread over this length of the north and south edges, clear
+# of the spine by the clearance on each side, and the rows of each texel
+# stage under them
+set texel_pin_span        96.000
+set texel_spine_clearance  1.000
+set texel_stage_height     3.780
 
 # Scan chains of the top's own flops
 set scan_chains 6
