@@ -507,8 +507,14 @@ Height      127 + 12 (channel) + 127 + 34 (band)        300 um
 Lane pins sit on the west and east edges beside their slices, and the L2,
 AXI4-Lite and scan pins on the north edge. The texel bus has 513 pins in each
 direction. At the M7 pitch of 64 nm, 12 um of spine offers 187 tracks, so the
-texel pins are spread on M7 over about 70 um of the north and south edges,
-centred on the spine, at one pin every second track.
+texel pins are spread on M7 over 96 um of the north and south edges, centred
+on the spine, in two halves that leave the spine and 1 um beside it free.
+Stage 1 of each bit stands in the north band below the staging macros and
+stage 2 in the middle rows of the east-west channel, each under the bit's
+pins, so the bus crosses the slices straight on M7 and no texel cell stands
+in the spine. Left to the placer, the 1,024 texel flops and their inverters
+spread down the spine, where they made a quarter of the top's global-route
+overflow.
 
 11 Power
 ========

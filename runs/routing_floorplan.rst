@@ -1,0 +1,88 @@
+===================================
+Slice floorplan for global routing
+===================================
+
+Run R3 left 63,442 units of global-route overflow on the slice, 71 % of it over
+the SRAM cluster. This record follows the floorplan changes that came out of
+that run, judged at global route. Every run used the netlist of run S6
+(commit ``7dc763c``, the same RTL and synthesis settings as now) in a clean
+clone, 8 threads for the flow stages and 4 or 2 for the probes.
+
+1 Cause
+-------
+
+The macros block M2 to M4, and M5, the slice's top layer, runs only north to
+south, so no route can cross a macro east to west. Global routing still
+crosses them when a detour is long: in run R3 most of the overflow sat in
+gcells of zero capacity over the macros. The congestion report lists the nets
+in each gcell, and the crossing nets were the SRAMs' own (read data, fill
+word, address) and the nets of cells that the placer had put beside the
+cluster at the height of the pins, where half-perimeter wire length sees
+them close.
+
+2 Probes
+--------
+
+Two probes placed the slice without timing (the CI setting) and ran global
+routing alone on the globally placed database, with the settings of
+``flow/dfu_slice/back_end.tcl``. They are not stages of the flow, and their
+scripts were not kept.
+
+G7 moved the cluster into the north-east corner with a 16.2 um strip to the
+spine edge, so that nothing but the strip lies beyond it. Overflow rose, and
+most of it was still over the macros. The cells of the datapath had been
+placed in the channels and the strip, and on both sides of the columns.
+
+G8 kept the channels, the strip and a 20 um band west of the cluster free of
+cells with a placement blockage, so that the datapath is placed below the
+channels' south mouths. Zero-capacity overflow fell by two thirds. The
+remaining crossings were the port nets of the east pins that stood beside the
+cluster (``fill_data`` alone 5,299 gcells), and the read data and fill word.
+
+Thirty congestion iterations on G8 in place of five took 86 minutes in place
+of 5 and removed only 4 % of the overflow, so the flow keeps five.
+
+====  =========================================  ========  ======  ======  ==========
+Run   Floorplan                                  Overflow  M2      M4      At zero
+                                                                           capacity
+====  =========================================  ========  ======  ======  ==========
+R3    Cluster at 0.78 of the width (P3)          63,442    34,130  28,472  about 71 %
+G7    North-east corner, 16.2 um strip           116,025   54,173  50,132  49,290
+G8    G7 with the keep-out                       39,352    24,657  14,015  17,148
+G8    the same, 30 iterations                    37,866    21,506  13,987  not read
+P8    G8, east pins under the cluster, 8.1 um    29,669    17,048  12,174  13,939
+      strip, timing-driven placement
+====  =========================================  ========  ======  ======  ==========
+
+The zero-capacity column counts the gcells listed in the congestion report.
+R3 was routed after the clock tree, the others on placed databases without
+it.
+
+3 Run P8
+--------
+
+Run P8 (commits ``470c433`` to ``c21f098``) puts the east edge's miss, fill
+and configuration pins directly above the horizontal neighbour's, at every
+other M4 track, so that only their highest 13 um stand beside the cluster,
+and narrows the strip to 8.1 um. Two legalization faults had to be mended on
+the way: repair buffers put on long wires inside the keep-out found no site
+within 27 um (the limit is now 60 um across and 90 um up or down), and the
+placement check counted the 2,683 taps inside the keep-out as off the rows
+(they are now removed in the floorplan).
+
+Placed timing at the slow corner got worse, as shown below, because the SRAM
+pins now stand up to 84 um up the channels from the logic that drives them.
+
+=====  ==========  =========  ========  ==========================================
+Run    WNS (ps)    TNS (ns)   Failing   Worst endpoint
+=====  ==========  =========  ========  ==========================================
+P6     -93.5       -154.0     3,378     admission ``mask_q``, ``same_q``
+P8     -173.4      -336.7     3,728     ``u_way0_tag.u_macro/ce_in``
+=====  ==========  =========  ========  ==========================================
+
+Global routing of the placed P8 left 29,669 units of overflow, 13,939 of them
+at zero capacity. Most of it lies in the column under and beside the data
+channel (x 140 to 160 um), at every height, where 256 read-data bits, the
+fill word and the address descend from the channel. The zero-capacity part is
+now the data SRAMs' own read data (2,351 gcells) and fill word (948), which
+cross the way 0 column to cells west of it.
