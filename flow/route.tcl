@@ -32,15 +32,17 @@ report_corner_timing $out/reports/5_1_grt_before_repair_timing.txt
 
 # Setup, slews and loads were repaired after the tree. Here only hold is
 # mended: repair_design on global-route parasitics ran 12 minutes on the
-# slice without finishing. Hold repair is bounded too, because on a
-# congested slice it made no progress in 10 minutes, and what it leaves
-# goes to the ECO stage on the routed database.
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_repair_iterations -verbose
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $out/reports/5_1_grt_repair_congestion.rpt
-global_connect
+# slice without finishing. Hold repair is bounded too, and a level may
+# leave it out, since what it leaves goes to the ECO stage on the routed
+# database.
+if {$hold_repair_iterations > 0} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_repair_iterations -verbose
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $out/reports/5_1_grt_repair_congestion.rpt
+  global_connect
+}
 
 # ----------------------------------------------------------------------------
 # Antennas

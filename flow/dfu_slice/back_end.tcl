@@ -35,9 +35,11 @@ set route_adjustments {
 }
 set route_bottom_layer M1
 
-# Hold repair on global-route parasitics stops after this many iterations,
-# and detailed routing after this many passes, with what is left reported
-set hold_repair_iterations 400
+# Hold repair on global-route parasitics took over 30 s an iteration on
+# the slice of run R8, with 39,604 units of overflow, so the slice leaves
+# it to the ECO stage. Detailed routing stops after this many passes, with
+# what is left reported.
+set hold_repair_iterations 0
 set route_end_iterations   30
 
 # Each congestion iteration of the slice took 45 s at first and 150 s by
