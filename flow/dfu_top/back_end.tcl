@@ -27,9 +27,10 @@ set route_adjustments {
 }
 set route_bottom_layer M1
 
-# Hold repair on global-route parasitics stops after this many iterations,
-# and detailed routing after this many passes, with what is left reported
-set hold_repair_iterations 400
+# Hold repair on global-route parasitics is left to the ECO stage, as in
+# the slice, because the top's global route also overflows. Detailed
+# routing stops after this many passes, with what is left reported.
+set hold_repair_iterations 0
 set route_end_iterations   30
 set route_congestion_iterations 10
 
