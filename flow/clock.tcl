@@ -39,6 +39,17 @@ detailed_placement -max_displacement $max_displacement
 set_clock_wire_rc
 estimate_parasitics -placement
 
+# A generated clock (cfg_clk at the top) would get a tree of its own, not
+# balanced against the registers of clk, which the tree delays to meet
+# the slices' insertion: the first top missed hold by 781 ps between them.
+# Without it the gate's output is a gated branch of clk and is balanced
+# with the rest. The SDC brings it back once the tree is built.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    delete_generated_clock $clock
+  }
+}
+
 # SRAM clock pins would get a macro tree of their own, clocked well before
 # the registers, so they are taken off the clock for the build and hung
 # on the register tree's nearest leaf afterwards
