@@ -63,9 +63,8 @@ save_stage 5_1_grt
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set top_layer [lindex [split $signal_layers -] 1]
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_layer \
-  -droute_end_iter $route_end_iterations \
+# The layers are those given to set_routing_layers above
+detailed_route -droute_end_iter $route_end_iterations \
   -output_drc $out/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 set antennas [check_antennas -report_file $out/reports/5_route_antennas.txt]

@@ -33,7 +33,6 @@ set route_adjustments {
   M4 0.20
   M5 0.20
 }
-set route_bottom_layer M1
 
 # Hold repair on global-route parasitics took over 30 s an iteration on
 # the slice of run R8, with 39,604 units of overflow, so the slice leaves

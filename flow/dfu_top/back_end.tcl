@@ -25,7 +25,6 @@ set route_adjustments {
   M6 0.15
   M7 0.15
 }
-set route_bottom_layer M1
 
 # Hold repair on global-route parasitics is left to the ECO stage, as in
 # the slice, because the top's global route also overflows. Detailed
