@@ -76,7 +76,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes $setup_repair_steps \
   -skip_buffering -skip_gate_cloning -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+set hold_limit [expr {[info exists cts_hold_iterations] ? [list -max_iterations $cts_hold_iterations] : {}}]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_limit -verbose
 
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
