@@ -157,11 +157,17 @@ build/%/4_cts.stamp: build/%/3_place.odb flow/clock.tcl flow/lib/pins.tcl flow/l
 build/%/4_cts.odb: build/%/4_cts.stamp
 	$(call flow_openroad,$*,4_cts,flow/clock.tcl)
 
-build/%/5_route.stamp: build/%/4_cts.odb flow/route.tcl $(FLOW_BACK_END) flow-force
+build/%/5_1_grt.stamp: build/%/4_cts.odb flow/route.tcl $(FLOW_BACK_END) flow-force
+	$(flow_stamp)
+
+build/%/5_1_grt.odb: build/%/5_1_grt.stamp
+	$(call flow_openroad,$*,5_1_grt,flow/route.tcl)
+
+build/%/5_route.stamp: build/%/5_1_grt.odb flow/detail_route.tcl $(FLOW_BACK_END) flow-force
 	$(flow_stamp)
 
 build/%/5_route.odb: build/%/5_route.stamp
-	$(call flow_openroad,$*,5_route,flow/route.tcl)
+	$(call flow_openroad,$*,5_route,flow/detail_route.tcl)
 
 build/%/6_final.stamp: build/%/5_route.odb flow/final.tcl flow/stream.py flow/lib/clock_tree.tcl \
     $(FLOW_BACK_END) flow-force
@@ -226,10 +232,10 @@ build/dfu_slice/cts_views/dfu_slice.lef: build/dfu_slice/dfu_slice_floorplan.lef
 
 # Stage outputs are kept when a later stage fails
 .PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/3_1_global_place.odb \
-           build/%/3_place.odb build/%/4_cts.odb build/%/5_route.odb build/%/6_final.odb \
+           build/%/3_place.odb build/%/4_cts.odb build/%/5_1_grt.odb build/%/5_route.odb build/%/6_final.odb \
            build/%/6_final.gds build/%/6_final.v build/%/6_final.spef \
            build/%/1_synth.stamp build/%/2_floorplan.stamp build/%/3_1_global_place.stamp \
-           build/%/3_place.stamp build/%/4_cts.stamp build/%/5_route.stamp build/%/6_final.stamp
+           build/%/3_place.stamp build/%/4_cts.stamp build/%/5_1_grt.stamp build/%/5_route.stamp build/%/6_final.stamp
 
 # Pictures of the placed and routed levels (offscreen, no display needed)
 images: build/dfu_slice/place.png build/dfu_top/place.png

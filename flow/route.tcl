@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global route, repair, antennas and detailed route
+# route.tcl : global route, repair and antennas
 # ============================================================================
 
 source [file dirname [file normalize [info script]]]/lib/common.tcl
@@ -58,27 +58,3 @@ estimate_parasitics -global_routing
 report_corner_timing $out/reports/5_1_grt_timing.txt
 report_cells $out/reports/5_1_grt_cells.txt
 save_stage 5_1_grt
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-# The layers are those given to set_routing_layers above
-detailed_route -droute_end_iter $route_end_iterations \
-  -output_drc $out/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-
-set antennas [check_antennas -report_file $out/reports/5_route_antennas.txt]
-save_stage 5_route
-
-# ----------------------------------------------------------------------------
-# Summary
-# ----------------------------------------------------------------------------
-
-set routed [open $out/reports/5_1_grt_global_route.txt]
-set overflow [lindex [regexp -all -inline -line {^Total\s.*$} [read $routed]] end]
-close $routed
-set stream [open $out/reports/5_route_summary.txt w]
-puts $stream [format "%-28s %s" "global route, total line" $overflow]
-puts $stream [format "%-28s %d" "router violations" [drt::detailed_route_num_drvs]]
-puts $stream [format "%-28s %d" "antenna violations" $antennas]
-close $stream
