@@ -86,3 +86,33 @@ channel (x 140 to 160 um), at every height, where 256 read-data bits, the
 fill word and the address descend from the channel. The zero-capacity part is
 now the data SRAMs' own read data (2,351 gcells) and fill word (948), which
 cross the way 0 column to cells west of it.
+
+4 Clock tree and global route of P8
+-----------------------------------
+
+Run C8 built the slice's tree on P8 (``make cts-slice``), with the arrivals
+below (``reports/4_cts_clock.txt``).
+
+=======  ==========  ======  =========  =========  =========  =========
+Arrival  Sinks       Count   Min (ps)   Mean (ps)  Max (ps)   Skew (ps)
+=======  ==========  ======  =========  =========  =========  =========
+late     flip-flops  11,065  405.3      438.4      458.8      53.6
+late     SRAM pins   6       492.7      557.5      609.6      116.9
+early    flip-flops  11,065  222.7      235.2      248.7      26.0
+early    SRAM pins   6       279.2      334.3      379.0      99.8
+=======  ==========  ======  =========  =========  =========  =========
+
+The SRAM clock pins now stand up to 96 um from the nearest register leaf,
+because the keep-out holds the flip-flops away from the cluster, so they
+arrive 120 to 170 ps after the flip-flops. Their read paths lose that time,
+and setup after the tree read -343.2 ps at the slow corner (TNS -516.4 ns),
+the worst endpoint being a clock gate's enable in the window. Hold repair
+added about 3,300 buffers, most on SRAM data and address inputs, and left
+-8.8 ps at the fast corner on two endpoints.
+
+Global routing after the tree (run R8) ended with 39,604 units of overflow
+(M2 24,390, M4 14,710), against 29,669 before the tree: the tree, the hold
+buffers and the repair add about 9,000 cells. On its parasitics setup read
+-457.6 ps and hold -83.7 ps, the latter on SRAM address inputs. Hold repair
+on these parasitics took over 30 s an iteration and was stopped after 10
+minutes, so the flow now leaves it to an ECO stage on the routed database.

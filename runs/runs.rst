@@ -37,17 +37,27 @@ G6     dfu_slice   global place  -256.4       -440.5     n/a    n/a       n/a  1
 P6     dfu_slice   placement     -93.5        -154.0     n/a    n/a       n/a  12,867      ``7dc763c``
 C3     dfu_slice   clock tree    -197.8       -490.0     +4.5   n/a       n/a  14,127      ``974d3c6``
 R3     dfu_slice   global route  -463.5       -1,234.8   -63.1  63,442    n/a  14,127      ``974d3c6``
+G7     dfu_slice   global route  n/a          n/a        n/a    116,025   n/a  n/a         ``7dc763c``
+G8     dfu_slice   global route  n/a          n/a        n/a    39,352    n/a  n/a         ``7dc763c``
+P8     dfu_slice   placement     -173.4       -336.7     n/a    29,669    n/a  12,938      ``7dc763c``
+C8     dfu_slice   clock tree    -343.2       -516.4     -8.8   n/a       n/a  13,967      ``7dc763c``
+R8     dfu_slice   global route  -457.6       -1,088.7   -83.7  39,604    n/a  13,967      ``7dc763c``
 =====  ==========  ============  ===========  =========  =====  ========  ===  ==========  =====================
 
 Hold is the worse of the slow and fast corners, and it was analysed only
-from the clock tree on. Runs C3 and R3 continue run P3 with the flow of
+from the clock tree on. Runs G7 and G8 are probes, global routes of
+placements made without timing on changed floorplans, and P8's overflow is
+that of a global route of its placed database before the tree. Runs P8 to
+R8 use the flow of commits ``c21f098`` to ``0cb475e`` on the netlist of run
+S6, with 8 threads to the tree and 10 from there. Runs C3 and R3 continue run P3 with the flow of
 commit ``fe67ce9``. Run P2 times the top through the slice's view from run P1, and run P4
 through the view from run P3. Both views carry the slice's failing paths.
 
 2 Records
 =========
 
-Runs S3 to P6 are recorded in the run record "Second placement of the slice
+Runs G7 to R8 are recorded in the run record "Slice floorplan for global
+routing". Runs S3 to P6 are recorded in the run record "Second placement of the slice
 and the top", and runs C3 and R3 in the run record "First clock tree and
 global route of the slice". Each slice run from S5 on was made in a clean clone of its
 commit.

@@ -1,6 +1,9 @@
 include = "signoff/dfu_slice.limits.toml"
 design = "designs/dfu_slice.json"
 
+# Every tool's time-out times four: the level has 100,000 cells
+patience = 4
+
 [files]
 synth = "build/dfu_slice/1_synth.v"
 odb   = "build/dfu_slice/6_final.odb"

@@ -1,6 +1,9 @@
 include = "signoff/dfu_top.limits.toml"
 design = "design.json"
 
+# Every tool's time-out times four: the level has four slices and 20,000 cells of its own
+patience = 4
+
 # The slice's abstract: the routed one, or its floorplan's for the early
 # check in CI
 [vars]
