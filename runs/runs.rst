@@ -42,6 +42,9 @@ G8     dfu_slice   global route  n/a          n/a        n/a    39,352    n/a  n
 P8     dfu_slice   placement     -173.4       -336.7     n/a    29,669    n/a  12,938      ``7dc763c``
 C8     dfu_slice   clock tree    -343.2       -516.4     -8.8   n/a       n/a  13,967      ``7dc763c``
 R8     dfu_slice   global route  -457.6       -1,088.7   -83.7  39,604    n/a  13,967      ``7dc763c``
+P9     dfu_top     placement     -55.2        -1.1       n/a    n/a       n/a  2,270       ``7dc763c``
+C9     dfu_top     clock tree    -269.0       -56.6      -381.1 n/a       n/a  2,642       ``7dc763c``
+R9     dfu_top     global route  -395.7       -66.8      -389.2 37,668    n/a  2,642       ``7dc763c``
 =====  ==========  ============  ===========  =========  =====  ========  ===  ==========  =====================
 
 Hold is the worse of the slow and fast corners, and it was analysed only
@@ -49,7 +52,9 @@ from the clock tree on. Runs G7 and G8 are probes, global routes of
 placements made without timing on changed floorplans, and P8's overflow is
 that of a global route of its placed database before the tree. Runs P8 to
 R8 use the flow of commits ``c21f098`` to ``0cb475e`` on the netlist of run
-S6, with 8 threads to the tree and 10 from there. Runs C3 and R3 continue run P3 with the flow of
+S6, with 8 threads to the tree and 10 from there. Runs P9 to R9 build the
+top on the slice's clock-tree views of run C8 (``SLICE_VIEWS``) with the flow
+of commits ``be4c219`` to ``b2807c9``, 4 threads. Runs C3 and R3 continue run P3 with the flow of
 commit ``fe67ce9``. Run P2 times the top through the slice's view from run P1, and run P4
 through the view from run P3. Both views carry the slice's failing paths.
 

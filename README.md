@@ -9,10 +9,13 @@ fill staging memories, the AXI4-Lite configuration port and a two-stage texel
 bus pipeline. The design is built in ASAP7 at 940 ps (1.064 GHz) at the slow
 corner.
 
-![Slice placement](runs/place_slice_p6.png)
+![Slice placement](runs/place_slice_p8.png)
 
-The picture is the slice after placement (run P6 of the run table in `runs/`); the top's placement is `runs/place_top_p4.png` (run P4) and the slice after its clock tree `runs/cts_slice_c3.png` (run C3).
-The design is not routed yet and is **not signed off**.
+The picture is the slice after placement (run P8 of the run table in
+`runs/`), with the SRAM cluster in the north-east corner and its keep-out.
+The top's placement on the slice's clock-tree views is
+`runs/place_top_p9.png` (run P9). Neither level is routed clean, and the
+design is **not signed off**.
 
 ## Targets and results
 
@@ -28,47 +31,46 @@ from the runs named, whose commits the run table gives.
 | Bench runs | all pass | 7 of 7 pass | signoff `--only lock,design,bench` |
 | Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30, 20 of 20; one survivor, equivalent | signoff `--only mutants` |
 | Coverage | 90 % lines and branches | 100 % of 664 lines, 100 % of 327 branches (commit `fe67ce9`) | signoff `--only coverage` |
-| Cells per slice | about 26,000 (signoff size bar 78,000 without buffers and ties) | 71,352 without buffers and ties, 78,202 at the floorplan, 92,186 placed | signoff `--only size` and run P6 |
-| Cells at the top | about 14,000 (ceiling 28,000) | 11,147 synthesized | run S4 |
-| Slice outline | 3:2 at 46 % starting utilization | 233.3 x 155.5 um, 45.3 % | run P6 |
-| Slice setup slack at SS, placed | >= -47 ps (trial), >= 0 (sign-off) | -93.5 ps | run P6 |
-| Top setup slack at SS, placed | >= -47 ps (trial), >= 0 (sign-off) | -93.6 ps (own logic -15.8 ps) | run P4 |
-| SLVT share per level | <= 28 % | 4.1 % slice, 0.8 % top | runs P6, P4 |
-| Slice clock skew at the flip-flops, slow corner | none stated | 66.9 ps, insertion 394 ps mean | run C3 |
-| Global route overflow, slice | 0 | 63,442 | run R3 |
-| Routing, DRC, LVS, IR drop | sign-off | not run | |
+| Cells per slice | about 26,000 (signoff size bar 78,000 without buffers and ties) | 71,352 without buffers and ties, 92,587 placed, 101,827 with the tree | signoff `--only size` (run S6), runs P8, C8 |
+| Cells at the top | about 14,000 (ceiling 28,000) | 11,147 synthesized, 19,944 with the tree | runs S4, C9 |
+| Slice outline | 3:2 at 46 % starting utilization | 233.3 x 155.5 um, 45.3 % | run P6 (P8 the same) |
+| Slice setup slack at SS, placed | >= -47 ps (trial), >= 0 (sign-off) | -93.5 ps (P6), -173.4 ps with the routable floorplan (P8) | runs P6, P8 |
+| Top setup slack at SS, placed | >= -47 ps (trial), >= 0 (sign-off) | -55.2 ps on the slice's clock-tree views | run P9 |
+| SLVT share per level | <= 28 % | 3.9 % slice, 0.8 % top | runs P8, P4 |
+| Slice clock tree, slow corner | none stated | flops 438 ps mean, skew 53.6 ps; SRAM clocks 120 to 170 ps later | run C8 |
+| Clock arrival, slice flops against top registers | within 47 ps | 179 ps (slow), 55 ps (fast) | run C9 on the views of run C8 |
+| Global route overflow | 0 | slice 39,604 (run R8), top 37,668 (run R9) | runs R8, R9 |
+| Routing, DRC, LVS, IR drop, whole sign-off | sign-off | see Status | |
 
 ## Status
 
 Closed: the specification and interface documents, the design review table
 with the plan's second review (R14 to R16), both Murphi protocol models
-(`make model`), the complete RTL of both levels, the self-checking bench with
-its seven runs and the cases of both reviews, the constraints of both levels
-in both modes, synthesis, floorplan and placement of both levels, scan
-stitching by location (8 chains per slice, 6 at the top), and the project's
-own checks (`make checks`, each shown to fail on a bad input by `make
-checks-fails`).
+(`make model`, now following the RTL's pick, replacement and admission rules),
+the complete RTL of both levels, the self-checking bench with its seven runs
+and the cases of both reviews, the constraints of both levels in both modes,
+synthesis, floorplan and placement of both levels, scan stitching by location
+(8 chains per slice, 6 at the top), clock trees of both levels, and the
+project's own checks (`make checks`, each shown to fail on a bad input by
+`make checks-fails`).
 
 Open:
 
-- Timing. The slice misses 940 ps by 93.5 ps after placement (run P6), in the
-  window's admission and in the lane intake's credit path, both now mostly
-  wire. The top misses by 93.6 ps at the slices' `miss_ready` pins, on the
-  view of an earlier slice run. The causes and the next steps are in the run
-  record "Second placement of the slice and the top".
-- Size. A slice has about three times the planned 26,000 cells, and more than
-  the 52,000 ceiling once placed. It passes signoff's size bar (1.5 times the
-  ceiling, buffers and ties aside) by 9 % on the netlist of run P6. A window depth of 16 would leave
-  the staging unable to overflow, so W stays at 24.
-- Clock trees, routing, GDS and hand-off views are scripted (`make layout`).
-  The slice of run P3 has its clock tree (runs C3 and R3: -197.8 ps setup,
-  +4.5 ps hold, skew 67 ps), but its global route overflows by 63,442 units
-  over the SRAM cluster, so the slice's floorplan must change before it can
-  route, and the hold repair in `flow/route.tcl` stalls on this design.
-  Neither level is routed, the top's back end has not run, and no whole
-  sign-off run has been made. The checks that need routed layouts (flat
-  timing, clock and IR drop across the levels) fail for want of their inputs.
-  The record is "First clock tree and global route of the slice".
+- Routing. The slice's SRAM cluster blocks M2 to M4 and M5 runs only north to
+  south, so no route can cross it. The cluster now stands in the north-east
+  corner inside a placement keep-out, with the east pins under it, which took
+  global-route overflow from 63,442 (run R3) to 29,669 placed and 39,604 after
+  the tree (run R8). The rest lies under the data channel and in crossings of
+  the way 0 column. The record is "Slice floorplan for global routing".
+- Timing. The routable floorplan costs the slice 80 ps: -173.4 ps placed (run
+  P8), -343.2 ps after the tree (run C8), where the SRAM clock pins stand up
+  to 96 um from the nearest register leaf and arrive 120 to 170 ps late. The
+  top's tree is balanced to the latest clock pin in the slice's view (an
+  SRAM) instead of its flip-flops, and puts the `cfg_clk` gate on that delayed
+  branch, so hold misses by up to 381 ps at the top (run C9) and the slice's
+  flip-flops arrive 179 ps before the top's registers.
+- Hold after global route is left to an ECO stage on the routed database,
+  which is not written yet.
 - The RTL is not frozen.
 
 ## Using the repository
@@ -86,6 +88,7 @@ generated file and is never committed.
 | `make place-slice`, `make place-top` | Synthesis, floorplan and placement of one level |
 | `make floorplan-check` | The floorplan and scan targets held against both placed levels |
 | `make layout` | Both levels through clock tree, routing and GDS, with the slice's hand-off views |
+| `make route-top SLICE_VIEWS=build/dfu_slice/cts_views` | The top on the slice's clock-tree views, while the slice is routed |
 | `make checks`, `make checks-fails` | The project's own checks (four-state reset, scan flush, level targets, slice index tie, flat timing, clock and IR drop across the levels), and each check on its bad input |
 
 ## Layout of the repository
