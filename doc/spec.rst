@@ -450,8 +450,13 @@ spine to the die centre, where the four slice clock pins meet, and it feeds the
 top's own sinks balanced against the slices' insertion delay. The mean
 arrival at the slices' flip-flops, through the top's tree and the slice's
 own, must lie within 47 ps (5 % of the period) of the mean arrival at the
-top's registers at each corner. The first slice tree has 394 ps of mean
-insertion at the slow corner and 214 ps at the fast one (run C3). Clock gates
+top's registers at each corner. The slice tree on the routable floorplan
+has 438 ps of mean insertion at the flip-flops at the slow corner and 235 ps
+at the fast one (run C8). Its SRAM clock pins arrive 120 to 170 ps after the
+flip-flops, because the cluster's keep-out holds the register leaves away
+from them. The top's tree builder balances against the latest clock pin of
+the slice's timing view, which is such an SRAM pin, and so delays the top's
+registers 179 ps past the slice's flip-flops (run C9). Clock gates
 (``ICGx1_ASAP7_75t_R`` behind the ``dfu_clock_gate`` wrapper, test enable
 ``scan_en``) sit on each bank pipeline, on each lane's return buffer and
 delivery registers, on the texel stages and on the configuration clock.
