@@ -36,9 +36,10 @@ set route_adjustments {
 
 # Hold repair on global-route parasitics is left to the ECO stage, as in
 # the slice, because the top's global route also overflows. Detailed
-# routing stops after five passes, with what is left reported.
+# routing stops after two passes, with what is left reported: from the
+# first global route the first pass took over half an hour.
 set hold_repair_iterations 0
-set route_end_iterations   5
+set route_end_iterations   2
 set route_congestion_iterations 10
 
 # ----------------------------------------------------------------------------
