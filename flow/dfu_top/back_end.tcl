@@ -36,10 +36,10 @@ set route_adjustments {
 
 # Hold repair on global-route parasitics is left to the ECO stage, as in
 # the slice, because the top's global route also overflows. Detailed
-# routing stops after two passes, with what is left reported: from the
-# first global route the first pass took over half an hour.
+# routing stops after its first pass, which takes about 40 minutes, with
+# what is left reported.
 set hold_repair_iterations 0
-set route_end_iterations   2
+set route_end_iterations   1
 set route_congestion_iterations 10
 
 # ----------------------------------------------------------------------------
