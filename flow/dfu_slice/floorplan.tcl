@@ -136,23 +136,28 @@ puts [format "cluster keep-out %.3f %.3f %.3f %.3f um" {*}$keep_out]
 # Rows and taps
 # ----------------------------------------------------------------------------
 
-# Rows are cut around each macro by the halo, which is its placement keep-out
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# Taps in the keep-out serve no cell, and the placement check counts them
-# as off the rows, also those that only reach into it
+# Rows are cut back to the keep-out's west edge, so that no row there goes
+# without taps, and around each macro by the halo
 lassign [lmap value $keep_out {expr {round($value * $micron)}}] keep_left keep_bottom keep_right keep_top
-set removed 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] getName] eq $tap_cell && [$box xMax] > $keep_left && [$box yMax] > $keep_bottom
-      && [$box xMin] < $keep_right && [$box yMin] < $keep_top} {
-    odb::dbInst_destroy $inst
-    incr removed
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keep_bottom || [$box yMin] >= $keep_top || [$box xMax] <= $keep_left} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  lassign [$row getOrigin] row_x row_y
+  odb::dbRow_destroy $row
+  set sites [expr {($keep_left - $row_x) / $spacing}]
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites $spacing
   }
 }
-puts "taps removed from the keep-out: $removed"
+
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ----------------------------------------------------------------------------
 # Pins
