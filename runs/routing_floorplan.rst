@@ -67,8 +67,14 @@ other M4 track, so that only their highest 13 um stand beside the cluster,
 and narrows the strip to 8.1 um. Two legalization faults had to be mended on
 the way: repair buffers put on long wires inside the keep-out found no site
 within 27 um (the limit is now 60 um across and 90 um up or down), and the
-placement check counted the 2,683 taps inside the keep-out as off the rows
-(they are now removed in the floorplan).
+placement check counted the 2,683 taps inside the keep-out as off the rows.
+P8 and the runs that continue it were made with those taps removed, which
+leaves the rows in the keep-out untapped: signoff's early check of CI's
+placement then failed (11.5 % of the rows more than 30 um from a tap). The
+floorplan now cuts the rows back to the keep-out's west edge before the taps
+are placed (commit ``f7b2a1f``), which passes that check and the floorplan
+check (40 of 40) on a placement without timing, but P8 has not been rebuilt
+with it.
 
 Placed timing at the slow corner got worse, as shown below, because the SRAM
 pins now stand up to 84 um up the channels from the logic that drives them.
@@ -116,3 +122,40 @@ buffers and the repair add about 9,000 cells. On its parasitics setup read
 -457.6 ps and hold -83.7 ps, the latter on SRAM address inputs. Hold repair
 on these parasitics took over 30 s an iteration and was stopped after 10
 minutes, so the flow now leaves it to an ECO stage on the routed database.
+
+5 Detailed route of R8
+----------------------
+
+Run D8 started detailed routing from R8's guides (10 threads). Its first
+pass took 24 minutes and left 136,355 violations, shown below by kind and
+layer (``logs/5_route.console``). M1 carries no signal wire, because the
+signal layers are M2 to M5.
+
+==============  ======  ======  ======  ======  ======  ======  ======
+Kind            M2      V2      M3      V3      M4      V4      M5
+==============  ======  ======  ======  ======  ======  ======  ======
+Short           11,237  307     7,691   641     14,647  1,681   3,596
+EOL keep-out    22,485  0       6,487   0       16,345  0       7,937
+Metal spacing   2,078   0       3,457   0       3,961   0       661
+EOL             4,720   0       1,126   0       835     0       500
+Cut spacing     0       0       0       4,513   0       9,254   0
+Recheck         5,338   0       4,624   0       1,788   0       234
+==============  ======  ======  ======  ======  ======  ======  ======
+
+The second pass stood at 110,532 after 40 % of its work and 13 minutes, and a
+full three-pass run would have taken about 80 minutes, so the flow now stops
+detailed routing after its first pass until the floorplan routes. The top's
+first pass (run D9, 4 threads) stood at 12,815 violations after 30 % of its
+work in 13 minutes.
+
+6 What follows
+--------------
+
+The slice does not route at this density on M2 to M5. The keep-out raises
+the density of the rest of the core: cells fill about 54 % of the rows left
+to them after the tree, against 46 % for the whole core. The next runs
+should judge, at global route and in this order: a lower placement density
+target with routability-driven global placement, the keep-out narrowed to the
+channels and the strip, SRAM clock leaves placed at the channel mouths (the
+late SRAM clocks cost about 150 ps of setup and hundreds of hold buffers),
+and M1 as a signal layer in detailed routing.
