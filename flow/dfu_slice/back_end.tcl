@@ -36,11 +36,12 @@ set route_adjustments {
 
 # Hold repair on global-route parasitics took over 30 s an iteration on
 # the slice of run R8, with 39,604 units of overflow, so the slice leaves
-# it to the ECO stage. Detailed routing stops after its first pass, which
+# it to the ECO stage. Detailed routing stops after its first pass (pass
+# 0, since the router counts from 0 and runs the last one named), which
 # took 24 minutes and left 136,355 violations: further passes cannot clear
 # them until the floorplan routes.
 set hold_repair_iterations 0
-set route_end_iterations   1
+set route_end_iterations   0
 
 # Each congestion iteration of the slice took 45 s at first and 150 s by
 # the tenth. Most of the overflow lies over the SRAM cluster, where M2 and

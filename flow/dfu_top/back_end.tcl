@@ -36,10 +36,10 @@ set route_adjustments {
 
 # Hold repair on global-route parasitics is left to the ECO stage, as in
 # the slice, because the top's global route also overflows. Detailed
-# routing stops after its first pass, which takes about 40 minutes, with
-# what is left reported.
+# routing stops after its first pass (pass 0), which took 30 minutes and
+# left about 30,000 violations, with what is left reported.
 set hold_repair_iterations 0
-set route_end_iterations   1
+set route_end_iterations   0
 set route_congestion_iterations 10
 
 # ----------------------------------------------------------------------------
