@@ -11,41 +11,42 @@ clocks, from OpenSTA inside the flow. Overflow and DRC columns stay empty until
 global and detailed routing have run. Areas are standard-cell areas without
 macros.
 
-=====  ==========  ============  ===========  =========  =====  ========  ===  ==========  =====================
-Run    Level       Stage         WNS (ps)     TNS (ns)   Hold   Overflow  DRC  Area (um2)  RTL
-=====  ==========  ============  ===========  =========  =====  ========  ===  ==========  =====================
-S1     dfu_slice   synthesis     n/a          n/a        n/a    n/a       n/a  10,761      ``63c310f``
-F1     dfu_slice   floorplan     -472.6       -1,565.5   n/a    n/a       n/a  10,761      ``63c310f``
-P1     dfu_slice   placement     -605.0       -2,350.3   n/a    n/a       n/a  12,080      ``63c310f``
-S2     dfu_top     synthesis     n/a          n/a        n/a    n/a       n/a  1,647       ``63c310f``
-F2     dfu_top     floorplan     -344.0       -41.4      n/a    n/a       n/a  1,647       ``63c310f``
-P2     dfu_top     placement     -385.7       -1.5       n/a    n/a       n/a  2,156       ``84fedd0``
-S3     dfu_slice   synthesis     n/a          n/a        n/a    n/a       n/a  10,800      ``974d3c6``
-F3     dfu_slice   floorplan     -98.6        -48.8      n/a    n/a       n/a  11,688      ``974d3c6``
-G3     dfu_slice   global place  -483.5       -756.4     n/a    n/a       n/a  11,688      ``974d3c6``
-P3     dfu_slice   placement     -164.5       -356.4     n/a    n/a       n/a  13,176      ``974d3c6``
-S4     dfu_top     synthesis     n/a          n/a        n/a    n/a       n/a  1,450       ``974d3c6``
-F4     dfu_top     floorplan     -127.4       -1.9       n/a    n/a       n/a  1,640       ``974d3c6``
-P4     dfu_top     placement     -93.6        -0.3       n/a    n/a       n/a  2,231       ``974d3c6``
-S5     dfu_slice   synthesis     n/a          n/a        n/a    n/a       n/a  10,579      ``d801ff4``
-F5     dfu_slice   floorplan     -42.0        -17.3      n/a    n/a       n/a  11,468      ``d801ff4``
-G5     dfu_slice   global place  -326.1       -647.3     n/a    n/a       n/a  11,468      ``d801ff4``
-P5     dfu_slice   placement     -103.4       -209.1     n/a    n/a       n/a  12,812      ``d801ff4``
-S6     dfu_slice   synthesis     n/a          n/a        n/a    n/a       n/a  10,796      ``7dc763c``
-F6     dfu_slice   floorplan     +1.2         0.0        n/a    n/a       n/a  11,695      ``7dc763c``
-G6     dfu_slice   global place  -256.4       -440.5     n/a    n/a       n/a  11,695      ``7dc763c``
-P6     dfu_slice   placement     -93.5        -154.0     n/a    n/a       n/a  12,867      ``7dc763c``
-C3     dfu_slice   clock tree    -197.8       -490.0     +4.5   n/a       n/a  14,127      ``974d3c6``
-R3     dfu_slice   global route  -463.5       -1,234.8   -63.1  63,442    n/a  14,127      ``974d3c6``
-G7     dfu_slice   global route  n/a          n/a        n/a    116,025   n/a  n/a         ``7dc763c``
-G8     dfu_slice   global route  n/a          n/a        n/a    39,352    n/a  n/a         ``7dc763c``
-P8     dfu_slice   placement     -173.4       -336.7     n/a    29,669    n/a  12,938      ``7dc763c``
-C8     dfu_slice   clock tree    -343.2       -516.4     -8.8   n/a       n/a  13,967      ``7dc763c``
-R8     dfu_slice   global route  -457.6       -1,088.7   -83.7  39,604    n/a  13,967      ``7dc763c``
-P9     dfu_top     placement     -55.2        -1.1       n/a    n/a       n/a  2,270       ``7dc763c``
-C9     dfu_top     clock tree    -269.0       -56.6      -381.1 n/a       n/a  2,642       ``7dc763c``
-R9     dfu_top     global route  -395.7       -66.8      -389.2 37,668    n/a  2,642       ``7dc763c``
-=====  ==========  ============  ===========  =========  =====  ========  ===  ==========  =====================
+=====  ==========  ============  ===========  =========  ======  ========  =======  ==========  =====================
+Run    Level       Stage         WNS (ps)     TNS (ns)   Hold    Overflow  DRC      Area (um2)  RTL
+=====  ==========  ============  ===========  =========  ======  ========  =======  ==========  =====================
+S1     dfu_slice   synthesis     n/a          n/a        n/a     n/a       n/a      10,761      ``63c310f``
+F1     dfu_slice   floorplan     -472.6       -1,565.5   n/a     n/a       n/a      10,761      ``63c310f``
+P1     dfu_slice   placement     -605.0       -2,350.3   n/a     n/a       n/a      12,080      ``63c310f``
+S2     dfu_top     synthesis     n/a          n/a        n/a     n/a       n/a      1,647       ``63c310f``
+F2     dfu_top     floorplan     -344.0       -41.4      n/a     n/a       n/a      1,647       ``63c310f``
+P2     dfu_top     placement     -385.7       -1.5       n/a     n/a       n/a      2,156       ``84fedd0``
+S3     dfu_slice   synthesis     n/a          n/a        n/a     n/a       n/a      10,800      ``974d3c6``
+F3     dfu_slice   floorplan     -98.6        -48.8      n/a     n/a       n/a      11,688      ``974d3c6``
+G3     dfu_slice   global place  -483.5       -756.4     n/a     n/a       n/a      11,688      ``974d3c6``
+P3     dfu_slice   placement     -164.5       -356.4     n/a     n/a       n/a      13,176      ``974d3c6``
+S4     dfu_top     synthesis     n/a          n/a        n/a     n/a       n/a      1,450       ``974d3c6``
+F4     dfu_top     floorplan     -127.4       -1.9       n/a     n/a       n/a      1,640       ``974d3c6``
+P4     dfu_top     placement     -93.6        -0.3       n/a     n/a       n/a      2,231       ``974d3c6``
+S5     dfu_slice   synthesis     n/a          n/a        n/a     n/a       n/a      10,579      ``d801ff4``
+F5     dfu_slice   floorplan     -42.0        -17.3      n/a     n/a       n/a      11,468      ``d801ff4``
+G5     dfu_slice   global place  -326.1       -647.3     n/a     n/a       n/a      11,468      ``d801ff4``
+P5     dfu_slice   placement     -103.4       -209.1     n/a     n/a       n/a      12,812      ``d801ff4``
+S6     dfu_slice   synthesis     n/a          n/a        n/a     n/a       n/a      10,796      ``7dc763c``
+F6     dfu_slice   floorplan     +1.2         0.0        n/a     n/a       n/a      11,695      ``7dc763c``
+G6     dfu_slice   global place  -256.4       -440.5     n/a     n/a       n/a      11,695      ``7dc763c``
+P6     dfu_slice   placement     -93.5        -154.0     n/a     n/a       n/a      12,867      ``7dc763c``
+C3     dfu_slice   clock tree    -197.8       -490.0     +4.5    n/a       n/a      14,127      ``974d3c6``
+R3     dfu_slice   global route  -463.5       -1,234.8   -63.1   63,442    n/a      14,127      ``974d3c6``
+G7     dfu_slice   global route  n/a          n/a        n/a     116,025   n/a      n/a         ``7dc763c``
+G8     dfu_slice   global route  n/a          n/a        n/a     39,352    n/a      n/a         ``7dc763c``
+P8     dfu_slice   placement     -173.4       -336.7     n/a     29,669    n/a      12,938      ``7dc763c``
+C8     dfu_slice   clock tree    -343.2       -516.4     -8.8    n/a       n/a      13,967      ``7dc763c``
+R8     dfu_slice   global route  -457.6       -1,088.7   -83.7   39,604    n/a      13,967      ``7dc763c``
+D8     dfu_slice   detail route  n/a          n/a        n/a     39,604    136,355  13,967      ``7dc763c``
+P9     dfu_top     placement     -55.2        -1.1       n/a     n/a       n/a      2,270       ``7dc763c``
+C9     dfu_top     clock tree    -269.0       -56.6      -381.1  n/a       n/a      2,642       ``7dc763c``
+R9     dfu_top     global route  -395.7       -66.8      -389.2  37,668    n/a      2,642       ``7dc763c``
+=====  ==========  ============  ===========  =========  ======  ========  =======  ==========  =====================
 
 Hold is the worse of the slow and fast corners, and it was analysed only
 from the clock tree on. Runs G7 and G8 are probes, global routes of
@@ -54,7 +55,9 @@ that of a global route of its placed database before the tree. Runs P8 to
 R8 use the flow of commits ``c21f098`` to ``0cb475e`` on the netlist of run
 S6, with 8 threads to the tree and 10 from there. Runs P9 to R9 build the
 top on the slice's clock-tree views of run C8 (``SLICE_VIEWS``) with the flow
-of commits ``be4c219`` to ``b2807c9``, 4 threads. Runs C3 and R3 continue run P3 with the flow of
+of commits ``be4c219`` to ``b2807c9``, 4 threads. Run D8's DRC figure is the
+detailed router's count of violations after its first pass; the run was
+stopped in its second pass, so its database was not saved. Runs C3 and R3 continue run P3 with the flow of
 commit ``fe67ce9``. Run P2 times the top through the slice's view from run P1, and run P4
 through the view from run P3. Both views carry the slice's failing paths.
 

@@ -40,7 +40,8 @@ from the runs named, whose commits the run table gives.
 | Slice clock tree, slow corner | none stated | flops 438 ps mean, skew 53.6 ps; SRAM clocks 120 to 170 ps later | run C8 |
 | Clock arrival, slice flops against top registers | within 47 ps | 179 ps (slow), 55 ps (fast) | run C9 on the views of run C8 |
 | Global route overflow | 0 | slice 39,604 (run R8), top 37,668 (run R9) | runs R8, R9 |
-| Routing, DRC, LVS, IR drop, whole sign-off | sign-off | see Status | |
+| Detailed route, slice | 0 violations | 136,355 after the first pass (not saved) | run D8 |
+| DRC, LVS, IR drop, whole sign-off runs | sign-off | not run: no level is routed | |
 
 ## Status
 
@@ -61,7 +62,17 @@ Open:
   corner inside a placement keep-out, with the east pins under it, which took
   global-route overflow from 63,442 (run R3) to 29,669 placed and 39,604 after
   the tree (run R8). The rest lies under the data channel and in crossings of
-  the way 0 column. The record is "Slice floorplan for global routing".
+  the way 0 column. Detailed routing's first pass left 136,355 violations on
+  the slice (run D8), so the slice does not route at this density on M2 to
+  M5, and neither level has a final layout. The record is "Slice floorplan
+  for global routing", which lists what the next runs should judge. Run P8
+  was placed with the keep-out's taps removed; the floorplan now cuts the
+  rows there instead, which signoff's placement check needs, and P8 has not
+  been rebuilt with it.
+- Sign-off. No whole `signoff run` of either level has been made, because
+  neither is routed, so no `signoff/pending` rows are written yet, and the checks
+  that need routed layouts (flat timing, clock and IR drop across the levels,
+  the scan flush of final netlists) fail for want of their inputs.
 - Timing. The routable floorplan costs the slice 80 ps: -173.4 ps placed (run
   P8), -343.2 ps after the tree (run C8), where the SRAM clock pins stand up
   to 96 um from the nearest register leaf and arrive 120 to 170 ps late. The
