@@ -146,7 +146,8 @@ The second pass stood at 110,532 after 40 % of its work and 13 minutes, and a
 full three-pass run would have taken about 80 minutes, so the flow now stops
 detailed routing after its first pass until the floorplan routes. The top's
 first pass (run D9, 4 threads) stood at 12,815 violations after 30 % of its
-work in 13 minutes.
+work in 13 minutes, and 34,749 at the end of it (38 minutes), most of them
+shorts and end-of-line keep-outs on M4 to M7 along the spine.
 
 6 What follows
 --------------

@@ -46,6 +46,7 @@ D8     dfu_slice   detail route  n/a          n/a        n/a     39,604    136,3
 P9     dfu_top     placement     -55.2        -1.1       n/a     n/a       n/a      2,270       ``7dc763c``
 C9     dfu_top     clock tree    -269.0       -56.6      -381.1  n/a       n/a      2,642       ``7dc763c``
 R9     dfu_top     global route  -395.7       -66.8      -389.2  37,668    n/a      2,642       ``7dc763c``
+D9     dfu_top     detail route  n/a          n/a        n/a     37,668    34,749   2,642       ``7dc763c``
 =====  ==========  ============  ===========  =========  ======  ========  =======  ==========  =====================
 
 Hold is the worse of the slow and fast corners, and it was analysed only
@@ -55,9 +56,10 @@ that of a global route of its placed database before the tree. Runs P8 to
 R8 use the flow of commits ``c21f098`` to ``0cb475e`` on the netlist of run
 S6, with 8 threads to the tree and 10 from there. Runs P9 to R9 build the
 top on the slice's clock-tree views of run C8 (``SLICE_VIEWS``) with the flow
-of commits ``be4c219`` to ``b2807c9``, 4 threads. Run D8's DRC figure is the
-detailed router's count of violations after its first pass; the run was
-stopped in its second pass, so its database was not saved. Runs C3 and R3 continue run P3 with the flow of
+of commits ``be4c219`` to ``b2807c9``, 4 threads. The DRC figures of runs D8 and
+D9 are the detailed router's counts of violations after its first pass;
+both runs were stopped in their second pass, so their databases were not
+saved. Runs C3 and R3 continue run P3 with the flow of
 commit ``fe67ce9``. Run P2 times the top through the slice's view from run P1, and run P4
 through the view from run P3. Both views carry the slice's failing paths.
 
