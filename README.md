@@ -40,7 +40,7 @@ from the runs named, whose commits the run table gives.
 | Slice clock tree, slow corner | none stated | flops 438 ps mean, skew 53.6 ps; SRAM clocks 120 to 170 ps later | run C8 |
 | Clock arrival, slice flops against top registers | within 47 ps | 179 ps (slow), 55 ps (fast) | run C9 on the views of run C8 |
 | Global route overflow | 0 | slice 39,604 (run R8), top 37,668 (run R9) | runs R8, R9 |
-| Detailed route, slice | 0 violations | 136,355 after the first pass (not saved) | run D8 |
+| Detailed route | 0 violations | slice 136,355, top 34,749 after the first pass (not saved) | runs D8, D9 |
 | DRC, LVS, IR drop, whole sign-off runs | sign-off | not run: no level is routed | |
 
 ## Status
