@@ -96,6 +96,9 @@ cross the way 0 column to cells west of it.
 4 Clock tree and global route of P8
 -----------------------------------
 
+Excerpts of the reports of runs P8 to D8 are in ``runs/route_slice_p8.txt``,
+and of the top's runs P9 to D9 in ``runs/route_top_p9.txt``.
+
 Run C8 built the slice's tree on P8 (``make cts-slice``), with the arrivals
 below (``reports/4_cts_clock.txt``).
 

@@ -14,8 +14,10 @@ corner.
 The picture is the slice after placement (run P8 of the run table in
 `runs/`), with the SRAM cluster in the north-east corner and its keep-out.
 The top's placement on the slice's clock-tree views is
-`runs/place_top_p9.png` (run P9). Neither level is routed clean, and the
-design is **not signed off**.
+`runs/place_top_p9.png` (run P9), and the report excerpts of these runs
+are `runs/route_slice_p8.txt` (runs P8 to D8) and `runs/route_top_p9.txt`
+(runs P9 to D9). Neither level is routed clean, and the design is **not
+signed off**.
 
 ## Targets and results
 
@@ -36,7 +38,7 @@ from the runs named, whose commits the run table gives.
 | Slice outline | 3:2 at 46 % starting utilization | 233.3 x 155.5 um, 45.3 % | run P6 (P8 the same) |
 | Slice setup slack at SS, placed | >= -47 ps (trial), >= 0 (sign-off) | -93.5 ps (P6), -173.4 ps with the routable floorplan (P8) | runs P6, P8 |
 | Top setup slack at SS, placed | >= -47 ps (trial), >= 0 (sign-off) | -55.2 ps on the slice's clock-tree views | run P9 |
-| SLVT share per level | <= 28 % | 3.9 % slice, 0.8 % top | runs P8, P4 |
+| SLVT share per level | <= 28 % | 3.9 % slice, 2.8 % top, placed | runs P8, P9 |
 | Slice clock tree, slow corner | none stated | flops 438 ps mean, skew 53.6 ps; SRAM clocks 120 to 170 ps later | run C8 |
 | Clock arrival, slice flops against top registers | within 47 ps | 179 ps (slow), 55 ps (fast) | run C9 on the views of run C8 |
 | Global route overflow | 0 | slice 39,604 (run R8), top 37,668 (run R9) | runs R8, R9 |
