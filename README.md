@@ -22,7 +22,7 @@ signed off**.
 ## Targets and results
 
 The table compares the targets of the requirements with what has been measured
-so far. Bench and mutant figures come from CI on commit `8e8100c`, the others
+so far. Bench and mutant figures come from CI (`.ci/run`) on commit `59fb030`, the others
 from the runs named, whose commits the run table gives.
 
 | Target | Required | Measured | Run |
@@ -30,7 +30,7 @@ from the runs named, whose commits the run table gives.
 | Merged handles per cycle | >= 16.0 | 16.0 (also 16.0 with 13/1/1/1 and 7/3/3/3 splits) | signoff bench, `+test=workload` |
 | Distinct handles per cycle | >= 4.0 | 4.0 | signoff bench, `+test=workload` |
 | Hit latency | <= 9 cycles | 8 cycles | signoff bench, `+test=latency` |
-| Bench runs | all pass | 7 of 7 pass | signoff `--only lock,design,bench` |
+| Bench runs | all pass | 10 of 10 items pass | signoff `--only lock,design,bench` |
 | Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30, 20 of 20; one survivor, equivalent | signoff `--only mutants` |
 | Coverage | 90 % lines and branches | 100 % of 664 lines, 100 % of 327 branches (commit `fe67ce9`) | signoff `--only coverage` |
 | Cells per slice | about 26,000 (signoff size bar 78,000 without buffers and ties) | 71,352 without buffers and ties, 92,587 placed, 101,827 with the tree | signoff `--only size` (run S6), runs P8, C8 |
