@@ -2656,6 +2656,159 @@ module dfu_tb;
       end
   endtask
 
+  // A cancelled fill offer leaves the other parked entries as they were.
+  // Lane a reaches the edge of fill_offer_to_missed_lane, where its lookup
+  // of X misses while Y's fill is written and offered to it, with Y now a
+  // sampler miss in the set of a resident sampler line Q. Eight other lanes
+  // each hold a held miss and then a request for Q, which hits and parks
+  // behind it. Y's fill evicts Q under these eight entries. None of them is
+  // first in a lane queue, so none may be looked up, and L2 must see no
+  // miss for Q while the misses ahead of them are held. The block of lane a
+  // goes first or last, and one more held miss leads or trails the pairs,
+  // which puts a Q entry on every window entry but entry 0 for every lane a.
+  task automatic case_parked_lines_after_cancelled_offer();
+    string       label;
+    int          bank;
+    logic [31:0] older [2];
+    logic [31:0] hit_g;
+    logic [31:0] later;
+    logic [31:0] hit_x;
+    logic [31:0] parked;
+    logic [31:0] handles [$];
+    bit          samplers [$];
+
+    label = "parked_lines_after_cancelled_offer";
+    note($sformatf("directed case %s", label));
+    bank = 0;
+    for (int index = 0; index < 2; index++) begin
+      older[index] = make_handle(22'h9A + 22'(index), 8'(232 + index), 2'(bank));
+      handles.push_back(older[index]);
+      samplers.push_back(0);
+    end
+    hit_g  = make_handle(22'h9C, 8'd234, 2'(bank));
+    later  = make_handle(22'h9D, 8'd235, 2'(bank));
+    hit_x  = make_handle(22'h9E, 8'd236, 2'(bank));
+    parked = make_handle(22'h9F, 8'd237, 2'(bank));
+    handles.push_back(hit_g);
+    handles.push_back(later);
+    handles.push_back(hit_x);
+    samplers.push_back(0);
+    samplers.push_back(0);
+    samplers.push_back(1);
+    make_resident(handles, samplers);
+    lanes.set_ready(100);
+
+    for (int lane = 0; lane < 16; lane++)
+      for (int layout = 0; layout < 4; layout++) begin
+        int          pass;
+        bit          block_first;
+        bit          single_first;
+        int          partner [3];
+        int          other_lanes [$];
+        logic [31:0] shared;
+        logic [31:0] miss_y;
+        longint      mark;
+        longint      served_edges [$];
+        longint      pick_edges [$];
+
+        pass         = 4 * lane + layout;
+        block_first  = layout[1];
+        single_first = layout[0];
+        for (int index = 0; index < 3; index++)
+          partner[index] = (lane + 4 * index + 4) % 16;
+        for (int other = 0; other < 16; other++)
+          if (other != lane && !(other inside {partner[0], partner[1], partner[2]}))
+            other_lanes.push_back(other);
+
+        // Q back in its set, where the last pass may have left Y
+        lanes.push(other_lanes[0], parked, 1);
+        drain();
+
+        // Lane a's block and the pairs, in either order. The case takes no
+        // fresh tags, because the sampler bound is tag 2000h and the later
+        // cases need fresh samplers below it. S and Y take sampler tags from
+        // 1000h in sets used by no other sampler of this bank, and the held
+        // misses take image tags from 2000h, above every fresh tag.
+        l2.hold = 1;
+        mark    = cycle;
+        shared  = make_handle(22'h1000 + 22'(2 * pass), 8'd236, 2'(bank));
+        miss_y  = make_handle(22'h1001 + 22'(2 * pass), 8'd237, 2'(bank));
+        for (int part = 0; part < 2; part++)
+          if ((part == 0) == block_first) begin
+            lanes.push(lane, shared, 1);
+            for (int index = 0; index < 3; index++)
+              lanes.push(partner[index], shared, 1);
+            step(2);
+            for (int index = 0; index < 2; index++) begin
+              lanes.push(partner[index], older[index], 0);
+              step(2);
+            end
+            lanes.push(lane, hit_g, 0);
+            step(2);
+            lanes.push(partner[2], later, 0);
+            step(2);
+            lanes.push(lane, hit_x, 1);
+            step(2);
+            lanes.push(lane, miss_y, 1);
+            step(2);
+          end else begin
+            if (single_first) begin
+              lanes.push(other_lanes[8], make_handle(22'h2000 + 22'(9 * pass + 8), 8'd100, 2'(bank)), 0);
+              step();
+            end
+            for (int index = 0; index < 8; index++) begin
+              lanes.push(other_lanes[index], make_handle(22'h2000 + 22'(9 * pass + index), 8'(101 + index), 2'(bank)), 0);
+              step();
+              lanes.push(other_lanes[index], parked, 1);
+              step();
+            end
+            if (!single_first) begin
+              lanes.push(other_lanes[8], make_handle(22'h2000 + 22'(9 * pass + 8), 8'd100, 2'(bank)), 0);
+              step();
+            end
+          end
+        step(20);
+
+        // Fills of S and Y
+        window_log.delete();
+        window_log_enabled = 1;
+        void'(l2.release_address(address_of(shared, 1)));
+        step();
+        void'(l2.release_address(address_of(miss_y, 1)));
+        step(30);
+        window_log_enabled = 0;
+        if (l2.requests_for(address_of(miss_y, 1), mark) != 1)
+          fail($sformatf("%s: lane %0d, layout %0d, Y's line requested %0d times, not once",
+                         label, lane, layout, l2.requests_for(address_of(miss_y, 1), mark)));
+        if (l2.requests_for(address_of(hit_x, 1), mark) != 1)
+          fail($sformatf("%s: lane %0d, layout %0d, X's evicted line requested %0d times, not once",
+                         label, lane, layout, l2.requests_for(address_of(hit_x, 1), mark)));
+        if (l2.requests_for(address_of(parked, 1), mark) != 0)
+          fail($sformatf("%s: lane %0d, layout %0d, Q's line requested %0d times while every Q entry waited behind a held miss",
+                         label, lane, layout, l2.requests_for(address_of(parked, 1), mark)));
+        l2.hold = 0;
+        l2.release_all();
+        drain();
+
+        // Window edges
+        if (window_monitor_present) begin
+          foreach (window_log[index])
+            if (window_log[index].bank == bank) begin
+              if (window_log[index].served != '0)
+                served_edges.push_back(window_log[index].clock_edge);
+              if (window_log[index].picked != '0)
+                pick_edges.push_back(window_log[index].clock_edge);
+            end
+          if (served_edges.size() != 2 || pick_edges.size() != 5)
+            fail($sformatf("%s: lane %0d, layout %0d saw %0d fill writes and %0d picks in bank %0d while X's line was held, not 2 and 5",
+                           label, lane, layout, served_edges.size(), pick_edges.size(), bank));
+          if (served_edges[1] != pick_edges[4] + 1)
+            fail($sformatf("%s: lane %0d, layout %0d wrote Y's fill at edge %0d, not at the edge after X's pick at %0d",
+                           label, lane, layout, served_edges[1], pick_edges[4]));
+        end
+      end
+  endtask
+
   // --------------------------------------------------------------------------
   // Counterexamples of the protocol models
   // --------------------------------------------------------------------------
@@ -2797,6 +2950,7 @@ module dfu_tb;
     case_fill_beside_missed_lookup();
     case_two_slots_released_at_one_edge();
     case_fill_offer_to_missed_lane();
+    case_parked_lines_after_cancelled_offer();
     case_invalidate_races_requests();
     case_r1_window_full();
     check_window_capacity("directed");
