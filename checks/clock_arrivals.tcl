@@ -89,7 +89,11 @@ if {$count == 0} {
 }
 puts $stream [format "flops    %d %.2f %.2f %.2f" $count [expr {$total / $count}] $earliest $latest]
 
+# Repair names some cells after the slices, so the master is checked
 foreach inst [get_cells -quiet u_slice_*] {
+  if {[get_property $inst ref_name] ne "dfu_slice"} {
+    continue
+  }
   lassign [arrival [get_pins [get_full_name $inst]/clk]] mean early late
   puts $stream [format "block    %s %.2f %.2f %.2f" [get_full_name $inst] $mean $early $late]
 }
