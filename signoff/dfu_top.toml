@@ -76,10 +76,3 @@ reason = "the AXI4-Lite responses are always OKAY and an L2 request names a 16-b
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "every register is a 32-bit word, so the low two bits of an AXI4-Lite address select nothing"
-
-# The slice's view leaves its constant descriptor bits without a clock
-[[crossing]]
-scheme = "static"
-from = ["u_slice_nw.lane_desc_data", "u_slice_sw.lane_desc_data", "u_slice_ne.lane_desc_data", "u_slice_se.lane_desc_data"]
-to = ["lane_desc_data"]
-reason = "bits [157:138] and [111:106] of every descriptor are constant 0 in the slice, so its timing view gives them no clock"
