@@ -584,8 +584,9 @@ M8.
 The grid was rebuilt on the placements of runs E10 and E11 with the sign-off
 tool's instance powers and supply sources, which reproduced its drops of runs
 X10 and X11 exactly. The table below compares the grids before and after this
-change on those placements. The new grids have not yet been judged by a
-sign-off run.
+change on those placements. Sign-off has since judged the new grids on the
+routed levels, where the slice drops 0.74 % on VDD and 0.50 % on VSS (run
+X31, layout E27) and the top 1.44 % and 1.88 % (run X30, layout E30).
 
 =====  ====  ===================  ===================  =======
 Level  Net   Before (mV)          After (mV)           Limit

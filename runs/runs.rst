@@ -115,6 +115,18 @@ Q31    dfu_top     global route  -8.4         -0.04      n/a     7,298     n/a  
 Q32    dfu_top     global route  -32.9        -0.28      n/a     6,531     n/a      n/a         ``0095708``
 Q33    dfu_top     global route  -537.5       -10.6      n/a     3,433     n/a      n/a         ``0095708``
 Q34    dfu_top     global route  -44.7        -0.93      n/a     3,497     n/a      n/a         ``0095708``
+D29    dfu_slice   detail route  n/a          n/a        n/a     304       48       13,574      ``0095708``
+E29    dfu_slice   final         -147.0       -164.1     -12.7   304       48       13,574      ``0095708``
+S30    dfu_top     synthesis     n/a          n/a        n/a     n/a       n/a      1,919       ``0095708``
+F30    dfu_top     floorplan     -0.2         -0.0       n/a     n/a       n/a      1,640       ``0095708``
+G30    dfu_top     global place  -301.5       -42.0      n/a     n/a       n/a      n/a         ``0095708``
+P30    dfu_top     placement     -67.0        -0.7       n/a     n/a       n/a      2,700       ``0095708``
+C30    dfu_top     clock tree    -175.0       -46.6      -334.9  n/a       n/a      3,176       ``0095708``
+R30    dfu_top     global route  -210.7       -51.2      -341.8  19,682    n/a      3,176       ``0095708``
+D30    dfu_top     detail route  n/a          n/a        n/a     19,682    18,737   3,176       ``0095708``
+E30    dfu_top     final         -255.8       -59.5      -336.2  19,682    18,737   3,176       ``0095708``
+C31    dfu_slice   clock tree    -62.5        -39.9      +4.7    n/a       n/a      n/a         ``0095708``
+R31    dfu_slice   global route  -132.3       -109.3     -40.4   498       n/a      n/a         ``0095708``
 =====  ==========  ============  ===========  =========  ======  ========  =======  ==========  =====================
 
 Hold is the worse of the slow and fast corners, and it was analysed only
@@ -189,9 +201,23 @@ probe the top's texel wires as Q26 does, on C25's views with 4 threads (2 in
 places): Q31 keeps the wires from repair on the committed via stacks, Q32
 drives them with ``INVx8``, and Q33 and Q34 also move the texel pins and
 stage rows away from the spine. None of those changes was committed.
+D29 routes R29's database in detail with 8 threads and the pass limit at 16,
+in a checkout of ``95d5ab1``, whose flow files equal those of ``4588353``.
+P29 to R29 were copied into its build folder with stamps of the same
+content. S30 to E30 build the top from synthesis with that checkout and
+4 threads, on E27's routed database and views, which make was told not to
+rebuild (``-o``); the top's detailed route runs one pass, as committed. C31
+and R31 repeat the tree and global route stages on P29's database with the
+clock gates split by location and a buffer at each group, 4 and 3 threads;
+that change was not committed. The
+sign-off runs X28 to X32 are listed in the run record "Slice with its tie
+cells, and the top on the slice".
 
 2 Records
 =========
+
+Runs D29, E29, S30 to E30, C31 and R31 with the sign-off runs X28 to X32 are recorded
+in the run record "Slice with its tie cells, and the top on the slice".
 
 Runs P27 to E27 with the sign-off run X27, K17, C28, R28, P29 to R29 and
 Q31 to Q34 are recorded in the run record "Slice routed with the paired pins, and
