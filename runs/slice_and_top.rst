@@ -234,10 +234,19 @@ was stopped by the out-of-memory killer at 13.8 GB, beside the sign-off
 runs, and the check was run again.
 
 The flat sessions leave 8,582 drivers without parasitics and 5,972 with
-part of them, as on E10 and E11 (8,193). The count is close to four times
-the slice's 2,231 ports, which suggests the nets at the slices' pins, but
-the list was not read: the session that would have written it was stopped
-to keep memory for the other runs.
+part of them, as on E10 and E11 (8,193). A session of its own at the slow
+corner listed them (``report_parasitic_annotation -report_unannotated``).
+None of the 8,582 drives a load: 4,101 are the clock trees' dummy loads,
+whose outputs are left open, 4,476 are slice cells whose output nets have
+no load in the slice's netlist (1,119 in each slice, 24 of them placement
+buffers, the others kept nets of the window), and the rest are the top's
+four unread AXI address bits and one placement buffer. They cannot change a
+slack, but the check counts them as failures. The 5,972 partly annotated
+drivers sit at the slices' pins (the top's port buffers and the slices'
+input and output buffers), where the top's parasitics end at the slice's
+pin and the slice's begin at its port, and the two are not joined. The
+check should count only drivers with loads, and the boundary nets need
+their parasitics joined. Neither change was made.
 
 The slice's draw in X27 and X29 left mutant 21 alive, an inverted input of
 the next-state term of the window's eligibility bit (``rtl/dfu_window.v``
@@ -317,4 +326,5 @@ gates, or any route in detail.
 - The fix proposed for the slice's last shorts (a buffer at each SRAM pin
   of a net that joins two SRAMs) was not tried.
 - ``runs/signoff.csv`` was not renewed, so both record groups fail.
-- The unannotated drivers of the flat sessions were not listed.
+- The flat check was not changed to skip drivers without loads, and the
+  boundary nets' parasitics are not joined.

@@ -115,8 +115,10 @@ Open:
   groups were judged last in X11, on the earlier RTL.
 - Flat timing across the levels fails on E27 and E30 (setup -205.4 ps at SS,
   hold -155.8 ps at SS and -150.6 ps at FF, each at a top path that the
-  top's own run also fails), and its sessions leave 8,582 drivers without
-  parasitics, not yet explained.
+  top's own run also fails). Its parasitics item fails on 8,582 drivers
+  that drive no load, which the check should skip, and 5,972 drivers at
+  the slices' pins are partly annotated, because the levels' parasitics
+  are not joined there.
 - The ECO stage (`make eco-slice` / `make eco-top`) has not finished a
   detailed route on either level, and the final stage does not read its
   output yet.
