@@ -151,7 +151,8 @@ mistake from a probe's session beside it, so the power and IR groups were
 run again with 2 cores. They pass there (57.0 mW, drops of
 0.72 % on VDD and 0.48 % on VSS), and the table gives that verdict. X30 ran the
 top's groups on E30 but the decks and the audit groups, with 3 cores, in a
-clone beside the checkout, where the lock has nothing to compare. X31 ran
+clone beside the checkout, where the lock has nothing to compare. Its deck
+part ran alone afterwards and was stopped for memory (section 6). X31 ran
 the slice's parasitics, slack, power, IR and electrical groups on E27 in the
 top's build folder, so that the checks across the levels read the slice that
 the top holds. X32 ran the slice's mutant draw with the new directed case of
@@ -180,7 +181,7 @@ grid           not run     pass        pass
 routing        not run     open        open        slice 62 markers; top 2,463 shorts
 power          not run     pass        pass
 ir             not run     pass        fail        top: stale pending row
-drc            not run     open        not run     slice 77 markers in 77 windows
+drc            not run     open        stopped     slice 77 markers; top out of memory
 lvs            not run     open        not run     slice one short
 corners        not run     pass        pass
 parasitics     not run     pass        pass
@@ -316,10 +317,12 @@ gates, or any route in detail.
   the top ran. No whole sign-off run has judged E27 with every group: X27
   was stopped before its audit groups, X28 ran those, and X31 repeated the
   timing and power groups.
-- The top's decks (DRC, LVS) and its audit groups (clocks, sdc,
-  constrained, exceptions) were not run on E30. The slice's audit took 3.5
-  hours, and the top's deck part needed more memory than the machine has in
-  X11.
+- The top's decks (DRC, LVS) were not judged. Their part of X30 ran alone
+  with 2 cores and a watchdog on the machine's free memory. The first four
+  DRC windows took about two minutes and 7 GB each, then the next two grew
+  to 46.3 GB together within two minutes, and the watchdog stopped the run
+  there. The top's audit groups (clocks, sdc, constrained, exceptions) were
+  not run on E30, since the slice's took 3.5 hours.
 - The ECO stage was not run on D29 or D30, so neither level has hold or
   slew repair on routed parasitics, and the top's detailed route stops
   after one pass as committed.

@@ -110,9 +110,11 @@ Open:
   155.8 ps at the miss arbiter's scan inputs, with no repair on routed
   parasitics. On E27's views the placed top misses the 5 % target
   (-67.0 ps, P30).
-- The top's DRC and LVS have never been judged: the deck part of run X11 was
-  stopped out of memory at 46.9 GB, and X30 left it out. The top's audit
-  groups were judged last in X11, on the earlier RTL.
+- The top's DRC and LVS have never been judged. X11's deck part was stopped
+  out of memory at 46.9 GB. X30's ran alone with 2 cores, and after four
+  DRC windows of about 7 GB its next two grew to 46.3 GB together, so it
+  was stopped. The top's audit groups were judged last in X11, on the
+  earlier RTL.
 - Flat timing across the levels fails on E27 and E30 (setup -205.4 ps at SS,
   hold -155.8 ps at SS and -150.6 ps at FF, each at a top path that the
   top's own run also fails). Its parasitics item fails on 8,582 drivers
