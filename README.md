@@ -60,7 +60,7 @@ on commit `0b942b8`, and later commits change only records.
 | Hold slack | >= 0 | slice -13.8 ps (FF), top -155.8 ps (SS) at sign-off, hold being left to the ECO stage | X29, X30 |
 | Clock arrival, slice flops against top registers | within 47 ps | -1.7 to +27.0 ps (slow), +9.3 to +26.4 ps (fast), the south-west slice latest | `make clock-levels` on E27 and E30 |
 | Static IR drop | 3 % shared: slice 1 %, top 2 % | slice 0.74 % (VDD) and 0.50 % (VSS) on E27, 0.72 % and 0.48 % on E29; top 1.44 % and 1.88 %; added 2.18 % and 2.37 % | X31, X29, X30, `make ir-levels` |
-| DRC, LVS | sign-off | slice: 77 DRC markers (75 V1.S.3) and one LVS short, both at the router's leftover shorts; the top's were never judged (out of memory in X11, left out of X30) | X29, X11 |
+| DRC, LVS | sign-off | slice: 77 DRC markers (75 V1.S.3) and one LVS short, both at the router's leftover shorts; the top's were never judged (out of memory in X11 and in X30's deck part) | X29, X11, X30 |
 | Scan flush, four-state reset | own checks | four-state 12 of 12 on the frozen RTL; scan flush of the slice 16 of 16 on E27, of the top on E11 | `make checks`, `make scan-flush-slice` |
 
 ## Status
