@@ -14,7 +14,8 @@ CHECKS       := four-state scan-flush-slice scan-flush-top targets-slice targets
 CHECKS_FAILS := four-state-fails scan-flush-fails targets-fails clock-levels-fails ir-levels-fails \
                 slice-index-fails flat-timing-fails
 
-.PHONY: checks checks-fails $(CHECKS) $(CHECKS_FAILS) scan-flush scan-flush-small targets
+.PHONY: checks checks-fails $(CHECKS) $(CHECKS_FAILS) scan-flush scan-flush-small targets \
+        flat-timing-join
 
 # ----------------------------------------------------------------------------
 # Every check, then every bad input
@@ -187,16 +188,25 @@ slice-index-fails:
 # Flat timing across the levels
 # ----------------------------------------------------------------------------
 
-# Each level's sign-off netlist and parasitics, the slices' read into every
-# instance, one corner a session
+# Each level's sign-off netlist and parasitics, the slices' joined to the
+# top's at their pins into one SPEF, one corner a session
 flat-timing:
 	$(CHECKS_PYTHON) checks/flat_timing.py --out $(CHECKS_OUT)/flat_timing
 
 # The check must reject a block whose input path passes alone and misses
-# setup by 557 ps once its top drives it
+# setup by 557 ps once its top drives it, and the two-slice case below with
+# the top's piece of west_to_east left out, which leaves its driver in
+# u_west with two loads and no parasitics
 FLAT_CASE := tests/cases/flat_timing_bad
 FLAT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_{signoff_corner}_nldm_220122.lib.gz \
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_{signoff_corner}_nldm_220123.lib
+
+JOIN_CASE := tests/cases/flat_timing_join
+JOIN_ARGS := --top join_top --block join_block \
+             --top-netlist $(JOIN_CASE)/top.v --block-netlist $(JOIN_CASE)/block.v \
+             --block-spef $(JOIN_CASE)/block.spef --sdc $(JOIN_CASE)/flat.sdc \
+             --top-report $(JOIN_CASE)/top_report.json --block-report $(JOIN_CASE)/block_report.json \
+             --libs "$(FLAT_LIBS)"
 
 flat-timing-fails:
 	mkdir -p $(CHECKS_OUT)
@@ -209,3 +219,26 @@ flat-timing-fails:
 	grep -E '^(pass|FAIL)' $(CHECKS_OUT)/flat_timing_bad.txt
 	grep -q '^FAIL  slow/setup .*u_block/capture_q/D' $(CHECKS_OUT)/flat_timing_bad.txt
 	grep -q '^flat timing: [0-9]* passed, [1-9][0-9]* failed' $(CHECKS_OUT)/flat_timing_bad.txt
+	rm -rf $(CHECKS_OUT)/flat_timing_unjoined
+	mkdir -p $(CHECKS_OUT)/flat_timing_unjoined
+	sed '/^\*D_NET \*5 /,/^\*END/d' $(JOIN_CASE)/top.spef > $(CHECKS_OUT)/flat_timing_unjoined/top.spef
+	$(CHECKS_PYTHON) checks/flat_timing.py $(JOIN_ARGS) --top-spef $(CHECKS_OUT)/flat_timing_unjoined/top.spef \
+	  --out $(CHECKS_OUT)/flat_timing_unjoined > $(CHECKS_OUT)/flat_timing_unjoined.txt || true
+	grep -E '^(pass|FAIL)' $(CHECKS_OUT)/flat_timing_unjoined.txt
+	grep -q '^FAIL  slow/parasitics    1 loaded drivers without parasitics' $(CHECKS_OUT)/flat_timing_unjoined.txt
+	grep -qF 'loaded driver without parasitics: u_west/stage_q\[0\]_reg/QN' $(CHECKS_OUT)/flat_timing_unjoined/slow.log
+	grep -q '^flat timing: [0-9]* passed, [1-9][0-9]* failed' $(CHECKS_OUT)/flat_timing_unjoined.txt
+
+# Two slices whose SPEF has other units than the top's, nets across one and
+# two slice boundaries, and five drivers with no load and no parasitics. The
+# check must pass, and every joined net must carry all its pieces' capacitance.
+flat-timing-join:
+	mkdir -p $(CHECKS_OUT)
+	$(CHECKS_PYTHON) checks/flat_timing.py $(JOIN_ARGS) --top-spef $(JOIN_CASE)/top.spef \
+	  --out $(CHECKS_OUT)/flat_timing_join > $(CHECKS_OUT)/flat_timing_join.txt || true
+	grep -E '^(pass|FAIL|note)' $(CHECKS_OUT)/flat_timing_join.txt
+	grep -q '^pass  slow/parasitics    0 loaded .*, 0 partly .*; 5 drivers without loads' $(CHECKS_OUT)/flat_timing_join.txt
+	grep -q '^pass  fast/parasitics    0 loaded .*, 0 partly .*; 5 drivers without loads' $(CHECKS_OUT)/flat_timing_join.txt
+	grep -q '^flat timing: 6 passed, 0 failed' $(CHECKS_OUT)/flat_timing_join.txt
+	LIBS="$(subst {signoff_corner},SS,$(FLAT_LIBS))" SPEF=$(CHECKS_OUT)/flat_timing_join/slow.spef.gz \
+	  sta -no_init -no_splash -threads 1 -exit $(JOIN_CASE)/probe.tcl

@@ -11,8 +11,11 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from spef_join import SpefError, join, slice_instances  # noqa: E402
+
 SESSION_SECONDS = 3600
-THREADS = 3
+THREADS = 2
 SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF"}
 
 
@@ -68,11 +71,29 @@ def main():
             print("flat timing: could not run")
             sys.exit(1)
 
-    # One sta session a corner
+    # Slice instances of the top
+    try:
+        instances = slice_instances(sessions["slow"][0]["top_netlist"], args.top, args.block)
+    except SpefError as error:
+        print(f"FAIL  {error}")
+        print("flat timing: could not run")
+        sys.exit(1)
+
+    # One joined SPEF and one sta session a corner
     for corner, (paths, libs) in sessions.items():
+        spef = out / f"{corner}.spef.gz"
+        try:
+            counts = join(paths["top_spef"], paths["block_spef"], instances, spef, args.top, args.block)
+        except (SpefError, OSError, UnicodeDecodeError) as error:
+            check(f"{corner}/join", False, str(error))
+            continue
+        print(f"note  {corner}/join        {counts['slice_nets']} slice nets in {len(instances)} instances, "
+              f"{counts['top_nets']} top nets, {counts['joined']} nets joined from {counts['pieces']} pieces, "
+              f"{counts['lone']} slice port nets alone, {counts['open_pins']} slice pins without a slice net")
+
         environment = dict(os.environ, CORNER=corner, TOP=args.top, BLOCK=args.block,
                            TOP_NETLIST=paths["top_netlist"], BLOCK_NETLIST=paths["block_netlist"],
-                           TOP_SPEF=paths["top_spef"], BLOCK_SPEF=paths["block_spef"], SDC=paths["sdc"],
+                           SPEF=str(spef), INSTANCES=" ".join(instances), SDC=paths["sdc"],
                            TYPICAL_MACROS=args.typical_macros)
         if libs:
             environment["LIBS"] = " ".join(libs)
@@ -87,13 +108,20 @@ def main():
         log.write_text(text)
         found = dict((side, (float(slack), end)) for side, slack, end in
                      re.findall(r"^result (setup|hold) (-?[\d.]+) (\S+)$", text, re.M))
-        unannotated = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
-        if run is None or run.returncode != 0 or len(found) != 2 or not unannotated:
+        annotation = re.search(r"^parasitics (\d+) (\d+) (\d+)$", text, re.M)
+        if run is None or run.returncode != 0 or len(found) != 2 or not annotation:
             reason = re.findall(r"^(?:Error|FAIL).*$", text, re.M)
             check(f"{corner}/session", False, (reason[0] if reason else "no result") + f"; see {log}")
             continue
-        check(f"{corner}/parasitics", unannotated.group(1) == "0",
-              f"{unannotated.group(1)} drivers without parasitics")
+
+        # A driver with no load needs no parasitics. Every other driver must
+        # reach all its loads through its network, and read_spef must have
+        # placed every node.
+        loaded, unloaded, partly = (int(count) for count in annotation.groups())
+        warnings = len(re.findall(rf"^Warning\b.*{re.escape(spef.name)}", text, re.M))
+        check(f"{corner}/parasitics", loaded == 0 and partly == 0 and warnings == 0,
+              f"{loaded} loaded drivers without parasitics, {partly} partly annotated, "
+              f"{warnings} read_spef warnings; {unloaded} drivers without loads and parasitics")
 
         for side in ("setup", "hold"):
             slack, endpoint = found[side]

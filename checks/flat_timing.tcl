@@ -35,7 +35,7 @@ link_design $::env(TOP)
 set instances {}
 foreach inst [get_cells *] {
   if {[get_property $inst ref_name] eq $::env(BLOCK)} {
-    lappend instances [get_full_name $inst]
+    lappend instances [string map {\\ ""} [get_full_name $inst]]
   }
 }
 if {![llength $instances]} {
@@ -43,10 +43,14 @@ if {![llength $instances]} {
   exit 1
 }
 puts "instances [lsort $instances]"
-foreach inst $instances {
-  read_spef -path $inst $::env(BLOCK_SPEF)
+if {[lsort $instances] ne [lsort $::env(INSTANCES)]} {
+  puts "FAIL  the joined parasitics hold instances [lsort $::env(INSTANCES)]"
+  exit 1
 }
-read_spef $::env(TOP_SPEF)
+
+# Both levels joined into one file, so a net across a slice pin has one
+# parasitic network from its driver to every load
+read_spef $::env(SPEF)
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -70,7 +74,70 @@ foreach macro [expr {[info exists ::env(TYPICAL_MACROS)] ? $::env(TYPICAL_MACROS
 # Results
 # ----------------------------------------------------------------------------
 
-report_parasitic_annotation
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+puts -nonewline $annotation
+
+# Drivers without parasitics, split by whether their net has a load
+proc load_count {pin} {
+  set count 0
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {$other ne $pin && [$other is_load]} {
+      incr count
+    }
+  }
+  $pins finish
+  return $count
+}
+
+set found(unannotated) -1
+set found(partly) -1
+set listed(unannotated) {}
+set listed(partly) {}
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set section unannotated
+    set found($section) $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set section partly
+    set found($section) $count
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+    lappend listed($section) $name
+  } elseif {![regexp {^(  \S+)?$} $line]} {
+    puts "FAIL  cannot read the annotation line '$line'"
+    exit 1
+  }
+}
+foreach section {unannotated partly} {
+  if {$found($section) != [llength $listed($section)]} {
+    puts "FAIL  annotation report counts $found($section) $section drivers and lists [llength $listed($section)]"
+    exit 1
+  }
+}
+
+set loaded {}
+set unloaded 0
+foreach name $listed(unannotated) {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    puts "FAIL  driver $name not found"
+    exit 1
+  }
+  if {[load_count $pin]} {
+    lappend loaded $name
+  } else {
+    incr unloaded
+  }
+}
+foreach name [lrange $loaded 0 19] {
+  puts "loaded driver without parasitics: $name"
+}
+puts "parasitics [llength $loaded] $unloaded [llength $listed(partly)]"
+
 foreach {side word} {max setup min hold} {
   set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
