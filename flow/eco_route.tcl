@@ -15,6 +15,7 @@ set ::clock_tree_built 1
 load_corners $out/$input.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+set route_end_iterations $eco_route_end_iterations
 if {[info exists ::env(ROUTE_END_ITERATIONS)]} {
   set route_end_iterations $::env(ROUTE_END_ITERATIONS)
 }

@@ -36,12 +36,15 @@ set route_adjustments {
 
 # Hold repair on global-route parasitics found 1,419 endpoints on the tall
 # slice and gave no report of its first ten steps in 35 minutes, so the
-# slice leaves hold to the ECO stage on the routed database. The tall
-# outline routes globally with only the SRAM pins' gcells over capacity,
-# so detailed routing runs to the router's limit of 64 passes and stops
-# early when clean.
+# slice leaves hold to the ECO stage on the routed database.
 set hold_repair_iterations 0
-set route_end_iterations   64
+
+# Detailed routing stops after pass 16. Runs D27 and D29 reached 47 and 48
+# violations there in about two hours, and D17 gained little from pass 17
+# to pass 45. The ECO stage's route starts from what is left and runs to
+# the router's limit of 64 passes, stopping early when clean.
+set route_end_iterations     16
+set eco_route_end_iterations 64
 
 # Each congestion iteration of the slice took 45 s at first and 150 s by
 # the tenth. Most of the overflow lies over the SRAM cluster, where M2 and

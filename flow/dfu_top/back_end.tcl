@@ -39,8 +39,9 @@ set route_adjustments {
 # the slice, because the top's global route also overflows. Detailed
 # routing stops after its first pass (pass 0), which took 30 minutes and
 # left about 30,000 violations, with what is left reported.
-set hold_repair_iterations 0
-set route_end_iterations   0
+set hold_repair_iterations      0
+set route_end_iterations        0
+set eco_route_end_iterations    0
 set route_congestion_iterations 10
 
 # ----------------------------------------------------------------------------
