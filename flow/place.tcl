@@ -33,10 +33,12 @@ foreach tie [list $tie_low $tie_high] {
 # cluster on M4, the layer of the pins: in run D29, 45 of the slice's 48
 # router violations lay on five of these nets. Each SRAM's pins on such a
 # net therefore get a buffer of their own beside them, after the tie cells
-# so that no constant net is buffered. Setup repair would take the buffers
-# out again, so it removes no buffer in this stage and the next. Marked
-# dont_touch instead, they stopped hold repair after the tree (RSZ-3006 at
-# a buffer's input).
+# so that no constant net is buffered. Only SRAMs count. At the top the
+# same buffers at the slices' pins (3,740 in run P36) doubled the global
+# route's overflow at the die centre (41,120 in R36, 19,682 in R30).
+# Setup repair would take the buffers out again, so it removes no buffer
+# in this stage and the next. Marked dont_touch instead, they stopped hold
+# repair after the tree (RSZ-3006 at a buffer's input).
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set shared {}
@@ -47,7 +49,7 @@ foreach net [$block getNets] {
   set by_macro [dict create]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]
+    if {[lsearch -exact $macros [[$inst getMaster] getName]] >= 0 && [$iterm isInputSignal]
         && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
       dict lappend by_macro [$inst getName] $iterm
     }
