@@ -89,7 +89,7 @@ estimate_parasitics -placement
 # 320), at loads this repair had passed. It keeps a margin for that.
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes $setup_repair_steps \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
+  -skip_buffering -skip_gate_cloning -skip_last_gasp -verbose
 
 # With both corners loaded, a generated clock takes the slow corner's
 # latency up to its gate at the fast corner too: cfg_clk's hold at the top

@@ -127,6 +127,17 @@ D30    dfu_top     detail route  n/a          n/a        n/a     19,682    18,73
 E30    dfu_top     final         -255.8       -59.5      -336.2  19,682    18,737   3,176       ``0095708``
 C31    dfu_slice   clock tree    -62.5        -39.9      +4.7    n/a       n/a      n/a         ``0095708``
 R31    dfu_slice   global route  -132.3       -109.3     -40.4   498       n/a      n/a         ``0095708``
+S35    dfu_slice   synthesis     n/a          n/a        n/a     n/a       n/a      n/a         ``0095708``
+F35    dfu_slice   floorplan     -13.2        -0.01      n/a     n/a       n/a      11,743      ``0095708``
+G35    dfu_slice   global place  -210.6       -206.8     n/a     n/a       n/a      11,743      ``0095708``
+P35    dfu_slice   placement     +0.0         0.0        n/a     n/a       n/a      12,646      ``0095708``
+C35    dfu_slice   clock tree    -107.4       -41.3      +3.5    n/a       n/a      13,622      ``0095708``
+R35    dfu_slice   global route  -230.3       -144.7     -37.6   2,395     n/a      13,622      ``0095708``
+D35    dfu_slice   detail route  n/a          n/a        n/a     2,395     1,397    13,622      ``0095708``
+P36    dfu_top     placement     -56.5        -0.8       n/a     n/a       n/a      n/a         ``0095708``
+C36    dfu_top     clock tree    -169.1       -50.1      -385.1  n/a       n/a      4,117       ``0095708``
+R36    dfu_top     global route  -203.2       -55.0      -398.2  41,120    n/a      4,117       ``0095708``
+R37    dfu_top     global route  -205.1       -52.9      -405.9  20,927    n/a      n/a         ``0095708``
 =====  ==========  ============  ===========  =========  ======  ========  =======  ==========  =====================
 
 Hold is the worse of the slow and fast corners, and it was analysed only
@@ -212,6 +223,12 @@ clock gates split by location and a buffer at each group, 4 and 3 threads;
 that change was not committed. The
 sign-off runs X28 to X32 are listed in the run record "Slice with its tie
 cells, and the top on the slice".
+S35 to R35 rebuild the slice with the flow of ``c0713b1`` and ``ea6756d``
+(the first tree stage on a placement with dont_touch buffers stopped, see
+the record) and 8 threads, D35 with 12 threads. P36 to R36 place and route
+the top globally on C35's views with that flow and 3 threads, R37 (placed
+and built as P37 and C37) with ``e4b9791``. They are recorded in the run
+record "Slice with buffered SRAM nets".
 
 2 Records
 =========

@@ -98,10 +98,17 @@ Open:
   five nets that each join pins of two SRAMs and must cross the cluster on
   M4. The tie cells of `4588353` took the tie-low net out of the list and
   the setup miss from -215.2 to -147.0 ps, but not the count. A buffer at
-  each SRAM pin of those nets is the next try.
+  each SRAM's pins on every such net (D35) took those nets out of the list
+  but left 1,397 violations, most of them at the way 1 data SRAM's pin
+  corner, where its 137 buffers and their hold buffers crowd the rows
+  below the cluster, so that step was taken out again
+  (`runs/shared_nets.rst`).
 - Top routing. Global routing overflows by 19,682 after the tree (R30),
   14,487 of it on M6, the only horizontal layer over the slices, and the
   one router pass leaves 18,737 violations (D30, 2,463 shorts in X30).
+  On C35's views the top routes globally with 20,927 overflow (R37), most
+  of it around the die centre, where each slice's links to the other row
+  run along the channel.
   Keeping the texel wires from repair cut a placed probe's overflow to
   3,497 (Q34), but 28 of those wires still fail the 320 ps slew limit and
   Q34 moves the texel pins off the spine, so that change was not committed.
@@ -117,10 +124,9 @@ Open:
   earlier RTL.
 - Flat timing across the levels fails on E27 and E30 (setup -205.4 ps at SS,
   hold -155.8 ps at SS and -150.6 ps at FF, each at a top path that the
-  top's own run also fails). Its parasitics item fails on 8,582 drivers
-  that drive no load, which the check should skip, and 5,972 drivers at
-  the slices' pins are partly annotated, because the levels' parasitics
-  are not joined there.
+  top's own run also fails). The check now joins both levels' parasitics
+  into one SPEF and judges only drivers that have a load (small cases in
+  `tests/cases/`), but it has not yet been run again on the design.
 - The ECO stage (`make eco-slice` / `make eco-top`) has not finished a
   detailed route on either level, and the final stage does not read its
   output yet.
