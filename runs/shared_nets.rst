@@ -45,6 +45,9 @@ overflow). The worst setup path on global-route parasitics is a
 broadcast input through two BUFx2 with ten loads each (260 and 280 ps of
 slew), which the slew margin did not reach.
 
+The routed picture is ``runs/route_slice_d35.png``, and the reports'
+lines are in ``runs/route_d35_r37.txt``.
+
 The buffer step was taken out again. A buffer only on the address nets,
 or one that serves as the pins' hold delay, is the next try.
 
