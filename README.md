@@ -33,11 +33,11 @@ and `runs/tall_slice.rst`.
 ## Targets and results
 
 The table compares the targets of the requirements with what has been measured
-so far. Function figures come from CI on commit `0b942b8`, layout
+so far. Function figures come from CI on commit `fa9156f`, layout
 figures from the runs named, whose commits the run table gives. Figures of
 runs X10 and X11 are from the RTL before the freeze and the wide slice
 outline, and are marked so. CI (`.ci/run`, with an empty HOME) last passed
-on commit `0b942b8`, and later commits change only records.
+on commit `fa9156f`, and later commits change only records.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
