@@ -28,15 +28,18 @@ if {[info exists ::env(ROUTE_END_ITERATIONS)]} {
 # has stopped with DRT-1231 (a pin without access point) on a net that
 # the repair had not touched. The wires of each net it names are then taken
 # out as well, and the route is run again in a fresh session on that
-# database. A second stop is an error.
+# database. The top's retry stopped the same way at the next pins of the
+# same slice edge (run K41), so a second stop takes out every signal wire
+# and the third session routes all nets from their guides. A third stop
+# is an error.
 set failed [catch {tee -variable route_log [list detailed_route -droute_end_iter $route_end_iterations \
   -output_drc $out/reports/5_3_eco_drc.rpt -verbose 1]} message]
 if {$failed} {
-  if {![string match *DRT-1231* $message] || $input ne "5_3_1_eco_grt"} {
+  if {![string match *DRT-1231* $message] || $input ni {5_3_1_eco_grt 5_3_2_eco_retry}} {
     error $message
   }
   set block [ord::get_db_block]
-  set stream [open $out/reports/5_3_eco_access.txt w]
+  set stream [open $out/reports/5_3_eco_access_$input.txt w]
   foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
     set split [string last / $pin]
     set owner [string range $pin 0 [expr {$split - 1}]]
@@ -52,7 +55,16 @@ if {$failed} {
     }
   }
   close $stream
-  save_stage 5_3_2_eco_retry
+  if {$input eq "5_3_1_eco_grt"} {
+    save_stage 5_3_2_eco_retry
+    exit
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  save_stage 5_3_3_eco_reroute
   exit
 }
 

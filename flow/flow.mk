@@ -176,7 +176,7 @@ build/%/5_route.odb: build/%/5_route.stamp
 # and the timing again. The final stage reads its result (see
 # FINAL_INPUT below). A detailed route stopped by DRT-1231
 # leaves a database with the named nets' wires taken out, which a fresh
-# session routes once more.
+# session routes once more, and a second stop one with no signal wires.
 # cfg_clk at the top is clk behind a gate, and with both corners in one
 # session it takes the slow corner's latency up to the gate at the fast
 # corner too, so the top repairs hold at the fast corner alone.
@@ -191,10 +191,12 @@ build/%/5_3_eco.odb: build/%/5_3_eco.stamp
 	for corner in slow fast; do export STAGE=5_route REPORT=5_3_eco_before CORNER=$$corner; \
 	  $(call flow_openroad,$*,5_3_eco_before_$$corner,flow/extract.tcl); done
 	export ECO_CORNERS="$(ECO_CORNERS)"; $(call flow_openroad,$*,5_3_1_eco_grt,flow/eco.tcl)
-	rm -f build/$*/5_3_2_eco_retry.odb
+	rm -f build/$*/5_3_2_eco_retry.odb build/$*/5_3_3_eco_reroute.odb
 	$(call flow_openroad,$*,5_3_eco,flow/eco_route.tcl)
 	if [ -f build/$*/5_3_2_eco_retry.odb ]; then export ROUTE_INPUT=5_3_2_eco_retry; \
 	  $(call flow_openroad,$*,5_3_eco_retry,flow/eco_route.tcl); fi
+	if [ -f build/$*/5_3_3_eco_reroute.odb ]; then export ROUTE_INPUT=5_3_3_eco_reroute; \
+	  $(call flow_openroad,$*,5_3_eco_reroute,flow/eco_route.tcl); fi
 	for corner in slow fast; do export STAGE=5_3_eco REPORT=5_3_eco_after CORNER=$$corner; \
 	  $(call flow_openroad,$*,5_3_eco_after_$$corner,flow/extract.tcl); done
 

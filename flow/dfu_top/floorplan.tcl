@@ -308,6 +308,137 @@ foreach {first last x_low x_high} [list 0 [expr {$half - 1}] {*}$texel_west \
 }
 
 # ----------------------------------------------------------------------------
+# Link buffers
+# ----------------------------------------------------------------------------
+
+# Each net from one slice's output to other slices' inputs gets strong
+# drivers in the rows nearest the output pin and a receiver in the row
+# nearest each input pin, all fixed. The slices drive these pins with a
+# BUFx2, and some broadcast inputs load the net with up to 38 fF of the
+# slice's own wire, so 2,610 slice pins failed slew in probe Q46. Left to
+# placement, the repair's buffers gathered at the crossing of spine and
+# channel, where global route overflowed by 33,930 (run R46).
+set rows_by_y [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_by_y [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+
+# Nearest free place for a cell of the given width to a point, in dbu,
+# as {x y orientation}
+proc free_place {x y width} {
+  set best {}
+  set best_cost [expr {1 << 40}]
+  set first_row [expr {$::row_origin + (($y - $::row_origin) / $::row_height) * $::row_height}]
+  for {set step 0} {$step < 80} {incr step} {
+    foreach row_y [lsort -unique [list [expr {$first_row - $step * $::row_height}] \
+                                       [expr {$first_row + $step * $::row_height}]]] {
+      set dy [expr {abs($row_y + $::row_height / 2 - $y)}]
+      if {$dy >= $best_cost || ![dict exists $::rows_by_y $row_y]} {
+        continue
+      }
+      foreach segment [dict get $::rows_by_y $row_y] {
+        lassign $segment low high orientation
+        set start [expr {min(max($x - $width / 2, $low), $high - $width)}]
+        set start [expr {$low + (($start - $low) / $::site_width) * $::site_width}]
+        for {set offset 0} {$dy + $offset < $best_cost && ($start - $offset >= $low || $start + $offset + $width <= $high)} \
+            {incr offset $::site_width} {
+          foreach candidate [list [expr {$start - $offset}] [expr {$start + $offset}]] {
+            if {$candidate >= $low && $candidate + $width <= $high && [is_free $candidate $row_y $width]} {
+              set cost [expr {$dy + abs($candidate + $width / 2 - $x)}]
+              if {$cost < $best_cost} {
+                set best_cost $cost
+                set best [list $candidate $row_y $orientation]
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$step * $::row_height > $best_cost} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "no free place near [um $x] [um $y] um"
+  }
+  return $best
+}
+
+# The point just outside a slice, level with one of its pins
+proc outside_pin {slice iterm} {
+  set outline [$slice getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set gap [expr {round($::macro_halo * $::micron) + 1}]
+  set edges [list \
+    [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $gap}] $y] \
+    [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $gap}] $y] \
+    [list [expr {$y - [$outline yMin]}] $x [expr {[$outline yMin] - $gap}]] \
+    [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $gap}]]]
+  return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
+proc place_link_buffer {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  lassign [free_place $x $y $width] x y orientation
+  $inst setOrient $orientation
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict lappend ::occupied $y [list $x [expr {$x + $width}]]
+}
+
+set links 0
+set receivers 0
+foreach slice [dict values $slices] {
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq "dfu_slice"} {
+        lappend loads $load
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    # One driver for the loads on each side of the spine. A net to both
+    # sides has its shortest tree through the crossing of spine and
+    # channel, where every such tree met in run R52.
+    lassign [outside_pin $slice $iterm] x y
+    foreach side {west east} {
+      set side_loads {}
+      foreach load $loads {
+        set box [$load getBBox]
+        if {([um [expr {[$box xMin] + [$box xMax]}]] / 2 < $spine_centre) == ($side eq "west")} {
+          lappend side_loads $load
+        }
+      }
+      if {![llength $side_loads]} {
+        continue
+      }
+      incr links
+      set pins [lmap load $side_loads {sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
+      set driver [insert_buffer -buffer_cell $link_driver -load_pins $pins \
+        -location [list [um $x] [um $y]] -buffer_name link_driver -net_name link]
+      place_link_buffer [sta::sta_to_db_inst $driver] $x $y
+      foreach load $side_loads pin $pins {
+        incr receivers
+        lassign [outside_pin [$load getInst] $load] load_x load_y
+        set receiver [insert_buffer -buffer_cell $link_receiver -load_pins [list $pin] \
+          -location [list [um $load_x] [um $load_y]] -buffer_name link_receiver -net_name link_received]
+        place_link_buffer [sta::sta_to_db_inst $receiver] $load_x $load_y
+      }
+    }
+  }
+}
+puts "link buffers: $links drivers, $receivers receivers"
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 

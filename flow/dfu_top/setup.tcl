@@ -43,6 +43,10 @@ set texel_stage_rows   22
 # repeater and are kept from repair
 set texel_driver      INVx8_ASAP7_75t_R
 
+# Buffers at both ends of each link between slices
+set link_driver       BUFx12f_ASAP7_75t_R
+set link_receiver     BUFx4_ASAP7_75t_R
+
 # Scan chains of the top's own flops
 set scan_chains 6
 
