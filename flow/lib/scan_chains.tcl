@@ -25,6 +25,15 @@ proc driving_port {net} {
   return ""
 }
 
+# Whether a port is one whose paths the constraints leave untimed, as
+# an asynchronous input's are
+proc untimed_port {name} {
+  if {$name eq ""} {
+    return 0
+  }
+  return [expr {![llength [find_timing_paths -from [get_ports $name] -path_delay max]]}]
+}
+
 proc output_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -69,14 +78,16 @@ proc serpentine {flops band northward} {
   return $ordered
 }
 
-# A chain covers one strip of the die. It runs north along the strip's
-# western half and back south along its eastern half, so it starts and
-# ends near the south edge whatever the strip.
-proc order_strip {flops band} {
+# A chain covers one strip of the die. It runs away from the scan ports'
+# edge along the strip's western half and back along its eastern half,
+# so it starts and ends near its ports whatever the strip. The top's
+# chains ran north from the south edge and back, 270 um from their ports
+# on the north edge, and scan_out missed by 161.8 ps (run R53).
+proc order_strip {flops band from_north} {
   set flops [lsort -real -index 1 $flops]
   set half [expr {[llength $flops] / 2}]
-  return [concat [serpentine [lrange $flops 0 [expr {$half - 1}]] $band 1] \
-    [serpentine [lrange $flops $half end] $band 0]]
+  return [concat [serpentine [lrange $flops 0 [expr {$half - 1}]] $band [expr {!$from_north}]] \
+    [serpentine [lrange $flops $half end] $band $from_north]]
 }
 
 # ----------------------------------------------------------------------------
@@ -222,6 +233,8 @@ proc stitch_scan_chains {count first report {band 1.08}} {
   }
 
   # Strips from west to east, lengths within one flop of each other
+  set port_box [[$block findBTerm "scan_out\[$first\]"] getBBox]
+  set from_north [expr {[$port_box yMin] > [[$block getDieArea] yMax] / 2}]
   set flops [lsort -real -index 1 $flops]
   set base [expr {$total / $count}]
   set longer [expr {$total % $count}]
@@ -229,18 +242,21 @@ proc stitch_scan_chains {count first report {band 1.08}} {
   set start 0
   for {set chain 0} {$chain < $count} {incr chain} {
     set length [expr {$base + ($chain < $longer ? 1 : 0)}]
-    lappend chains [order_strip [lrange $flops $start [expr {$start + $length - 1}]] $band]
+    lappend chains [order_strip [lrange $flops $start [expr {$start + $length - 1}]] $band $from_north]
     incr start $length
   }
 
-  # A flop that takes a port straight into its D, as a synchronizer's
-  # first stage does, never ends a chain: the tail of the chain is turned
-  # round at the last flop that does not.
+  # A flop that takes an untimed port straight into its D, as a
+  # synchronizer's first stage does, never ends a chain: the tail of the
+  # chain is turned round at the last flop that does not. Flops on timed
+  # ports may end one. The top's texel stage 1 takes its bus straight in,
+  # and with every port counted the east chain turned round 270 um south
+  # of its scan_out and missed by 313.3 ps (run R54).
   set ordered {}
   foreach chain $chains {
     set last [expr {[llength $chain] - 1}]
     set turn $last
-    while {$turn > 0 && [driving_port [[[lindex $chain $turn 0] findITerm D] getNet]] ne ""} {
+    while {$turn > 0 && [untimed_port [driving_port [[[lindex $chain $turn 0] findITerm D] getNet]]]} {
       incr turn -1
     }
     if {$turn < $last} {
