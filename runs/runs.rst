@@ -174,6 +174,24 @@ R48    dfu_top     global route  -1,116.7     -45.8      -255.5  10,271    n/a  
 K41    dfu_top     ECO repair    n/a          n/a        +5.1    n/a       n/a      n/a         ``0095708``
 K38    dfu_slice   ECO route     -120.2       -104.5     -5.8    n/a       57       n/a         ``0095708``
 E50    dfu_slice   final         -131.4       -123.3     -5.8    n/a       57       13,701      ``0095708``
+Q52    dfu_top     floorplan     n/a          n/a        n/a     n/a       n/a      n/a         ``0095708``
+P52    dfu_top     placement     -58.5        -0.62      n/a     n/a       n/a      2,891       ``0095708``
+C52    dfu_top     clock tree    -194.5       -49.6      -289.6  n/a       n/a      3,400       ``0095708``
+R52    dfu_top     global route  -1,042.1     -85.7      -259.9  1,899     n/a      3,400       ``0095708``
+R52m   dfu_top     global route  -877.5       -93.6      -231.2  1,919     n/a      3,389       ``0095708``
+F53    dfu_top     floorplan     -0.2         -0.002     n/a     n/a       n/a      2,728       ``0095708``
+G53    dfu_top     global place  -266.7       -37.7      n/a     n/a       n/a      n/a         ``0095708``
+P53    dfu_top     placement     -39.3        -0.32      n/a     n/a       n/a      3,196       ``0095708``
+C53    dfu_top     clock tree    -168.8       -41.0      -285.2  n/a       n/a      3,696       ``0095708``
+R53    dfu_top     global route  -161.8       -33.0      -293.7  1,711     n/a      3,696       ``0095708``
+D53    dfu_top     detail route  -180.0       -27.9      -92.1   1,711     0        3,696       ``0095708``
+K53    dfu_top     ECO route     -243.4       -54.9      +4.3    n/a       0        3,754       ``0095708``
+E53    dfu_top     final         -328.0       -77.3      -230.5  1,711     0        3,754       ``0095708``
+C54    dfu_top     clock tree    -158.3       -40.6      -285.2  n/a       n/a      3,695       ``0095708``
+R54    dfu_top     global route  -313.3       -34.1      -306.5  1,689     n/a      3,695       ``0095708``
+C55    dfu_top     clock tree    -158.3       -40.3      -285.2  n/a       n/a      3,692       ``0095708``
+R55    dfu_top     global route  -146.6       -33.6      -306.0  1,714     n/a      3,692       ``0095708``
+D55    dfu_top     detail route  n/a          n/a        n/a     1,714     0        3,692       ``0095708``
 =====  ==========  ============  ===========  =========  ======  ========  =======  ==========  =====================
 
 Hold is the worse of the slow and fast corners, and it was analysed only
@@ -302,7 +320,19 @@ with the final stage of ``a7c1c75`` outside make, 6 threads; its figures
 come from one session with both corners, as every final row's do. These
 runs and
 the sign-off runs X44 to X50 are recorded in the run record "Links
-between slices, and sign-off runs of E38 and E41".
+between slices, and sign-off runs of E38 and E41". Q52 puts a strong driver at every slice output of F46's floorplan and
+times the links on the placement estimate. P52 to R52 build the top with
+``1264c1e``'s link buffers in their first form (one driver a net) in a
+folder of their own, placed on E38's views and continued on E50's (4 and
+6 threads); R52m repeats them through make in the working build on E50's
+views (6 threads). F53 to E53 build the top of ``1264c1e`` on E50's views
+in a folder of their own with the committed scripts, 4 threads to global
+route and 6 from there, through the recipes of ``flow.mk``; D53's figures
+are the ECO stage's extraction of its database, one corner a session.
+C54, R54, C55, R55 and D55 continue P53 with the scan chain changes that
+became ``486da14``. These runs and the sign-off runs X51 and X52 are
+recorded in the run record "Link buffers at the top, and E50 judged
+whole".
 
 2 Records
 =========
