@@ -631,7 +631,9 @@ run and is not yet measured.
 Scan is full and multiplexed, with 8 chains in each slice and 6 at the top, 38
 at the top ports. Each flip-flop has a synchronous reset because the kit's scan
 flip-flops have no asynchronous one. Chains are stitched by location after
-synthesis and balanced to within one flip-flop on each level. The first
+synthesis and balanced to within one flip-flop on each level. Each chain
+starts and ends at the edge that holds its level's scan ports, and no chain
+ends on a flip-flop that takes an untimed port straight into its D. The first
 synthesis has 10,755 flip-flops in a slice, so a slice chain holds about 1,345
 and shifts in about 13.5 us at 100 MHz.
 

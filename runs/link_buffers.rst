@@ -247,13 +247,36 @@ their M5 straps. ``checks/ir_levels.py`` on the reports of X51 and X52
 adds the levels to 4.41 % on VDD and 5.44 % on VSS against 3 % and fails
 both items.
 
-7 Not done or unchecked
+7 The top with its chains at their ports
+========================================
+
+D55, K55 and E55 take R55 (the chains of ``486da14``) through the same
+stages in the same way. D55 routed to no violation after seven passes
+(47 minutes). K55's repair took hold at FF from -116.6 to +5.0 ps with 304
+cells; its detailed route stopped on DRT-1231 at
+``u_miss_arbiter.held_tag[3][16]_reg/SE``, a scan enable that the repair
+had not touched, and the flow's retry, which took that net's wires out,
+routed to no violation after four passes (203, 7, 3, 0) in 42 minutes.
+
+=====  ============  ===========  =========  =======  ========  =======  ======
+Run    Stage         WNS (ps)     TNS (ns)   Hold     Overflow  DRC      Cells
+=====  ============  ===========  =========  =======  ========  =======  ======
+D55    extracted     -198.3       -30.4      -116.6   1,714     0        27,574
+K55    ECO route     -236.9       -56.6      +2.1     n/a       0        27,878
+E55    final         -325.2       -81.0      -227.2   1,714     0        27,878
+=====  ============  ===========  =========  =======  ========  =======  ======
+
+E55's final-stage figures come from a session with both corners, as
+E53's do. Sign-off has not judged E55.
+
+8 Not done or unchecked
 =======================
 
 * The top's DRC, for the reason of the previous record: it needs a
   session with the machine given to it.
 * E53 was built before ``486da14``, so its own scan chains still end in
-  the south and the channel; X52 judged that layout.
+  the south and the channel; X52 judged that layout, and E55, which has
+  the new chains, was not judged.
 * Flat timing across the levels, the scan flush and the clock arrivals
   across the levels were not run on E50 and E53.
 * The top's remaining setup paths (the configuration clock gate's

@@ -191,7 +191,9 @@ C54    dfu_top     clock tree    -158.3       -40.6      -285.2  n/a       n/a  
 R54    dfu_top     global route  -313.3       -34.1      -306.5  1,689     n/a      3,695       ``0095708``
 C55    dfu_top     clock tree    -158.3       -40.3      -285.2  n/a       n/a      3,692       ``0095708``
 R55    dfu_top     global route  -146.6       -33.6      -306.0  1,714     n/a      3,692       ``0095708``
-D55    dfu_top     detail route  n/a          n/a        n/a     1,714     0        3,692       ``0095708``
+D55    dfu_top     detail route  -198.3       -30.4      -116.6  1,714     0        3,692       ``0095708``
+K55    dfu_top     ECO route     -236.9       -56.6      +2.1    n/a       0        3,723       ``0095708``
+E55    dfu_top     final         -325.2       -81.0      -227.2  1,714     0        3,723       ``0095708``
 =====  ==========  ============  ===========  =========  ======  ========  =======  ==========  =====================
 
 Hold is the worse of the slow and fast corners, and it was analysed only
@@ -329,7 +331,7 @@ views (6 threads). F53 to E53 build the top of ``1264c1e`` on E50's views
 in a folder of their own with the committed scripts, 4 threads to global
 route and 6 from there, through the recipes of ``flow.mk``; D53's figures
 are the ECO stage's extraction of its database, one corner a session.
-C54, R54, C55, R55 and D55 continue P53 with the scan chain changes that
+C54, R54 and C55 to E55 continue P53 with the scan chain changes that
 became ``486da14``. These runs and the sign-off runs X51 and X52 are
 recorded in the run record "Link buffers at the top, and E50 judged
 whole".

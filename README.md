@@ -41,12 +41,13 @@ those before `runs/links_and_whole_runs.rst`, `runs/texel_columns.rst`,
 ## Targets and results
 
 The table compares the targets of the requirements with what has been measured
-so far. Function figures come from CI on commit `c7fa559`, layout
+so far. Function figures come from CI on commit `14bffc7`, layout
 figures from the runs named, whose commits the run table gives. Figures of
 runs X10 and X11 are from the RTL before the freeze and the wide slice
 outline, and are marked so. CI (`.ci/run`, with an empty HOME) last passed
-on commit `c7fa559` (24 minutes); the commits after it change only this
-line, the run record and the picture `runs/route_slice_e50.png`.
+on commit `14bffc7` (27 minutes); the commit after it changes only this
+line, the run table and record (runs K55 and E55, X52's report lines) and
+the specification's paragraph on scan chains.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -68,7 +69,7 @@ line, the run record and the picture `runs/route_slice_e50.png`.
 | Setup slack at SS | >= 0 | slice -120.2 ps, top -243.4 ps at sign-off; flat -426.1 ps on E38 and E41 (not repeated on E50 and E53) | X51, X52, flat timing check on X42 and X43 |
 | Hold slack | >= 0 | slice -5.8 ps (FF); top passes in the functional mode at every corner and misses by 39.3 ps in the shift mode (FF) at sign-off; flat -164.0 ps (SS) and -139.8 ps (FF) on E38 and E41 | X51, X52, flat timing check |
 | Clock arrival, slice flops against top registers | within 47 ps | -1.7 to +27.0 ps (slow), +9.3 to +26.4 ps (fast), the south-west slice latest | `make clock-levels` on E27 and E30 |
-| Static IR drop | 3 % shared: slice 1 %, top 2 % | slice 0.75 % (VDD) and 0.55 % (VSS) on E50; top 3.66 % and 4.89 % on E53, now with the slices' 57.2 mW each; added 4.41 % and 5.44 % (by hand) | X51, X52 |
+| Static IR drop | 3 % shared: slice 1 %, top 2 % | slice 0.75 % (VDD) and 0.55 % (VSS) on E50; top 3.66 % and 4.89 % on E53, now with the slices' 57.2 mW each; added 4.41 % and 5.44 % | X51, X52, `checks/ir_levels.py` on their reports |
 | DRC, LVS | sign-off | slice: 83 DRC markers (77 V1.S.3) and one LVS short, at the router's leftover shorts; top: LVS passes on E53, DRC not judged (354 windows) | X51, X52 |
 | Scan flush, four-state reset | own checks | four-state 12 of 12 on the frozen RTL; scan flush of the slice 16 of 16 on E38, of the top 76 of 76 on E41 (38 chains through the slices) | `make checks`, `make scan-flush-slice`, `make scan-flush-top` |
 
@@ -126,8 +127,8 @@ Open:
 - The top's own scan chains now start and end at their ports on the north
   edge (`486da14`): on global-route parasitics no top chain is among the
   worst paths (R55, -146.6 ps against R53's -161.8 ps). E53 was built before that
-  change; E55 builds it on (section 4 of the latest record), and has not
-  been judged by sign-off.
+  change; E55 is the top with it, routed and repaired to no violation
+  (D55, K55), and has not been judged by sign-off.
 - Top clocks. 16 of 1,206 port registers are more than 47 ps from the
   mean clock arrival at SS, up to 120 ps at the texel valid registers
   (X52), which placement puts at the far east of the channel and the
