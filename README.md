@@ -45,9 +45,10 @@ so far. Function figures come from CI on commit `14bffc7`, layout
 figures from the runs named, whose commits the run table gives. Figures of
 runs X10 and X11 are from the RTL before the freeze and the wide slice
 outline, and are marked so. CI (`.ci/run`, with an empty HOME) last passed
-on commit `14bffc7` (27 minutes); the commit after it changes only this
-line, the run table and record (runs K55 and E55, X52's report lines) and
-the specification's paragraph on scan chains.
+on commit `14bffc7` (27 minutes); the commits after it change only this
+line, the run table and record (runs K55 and E55, X52's report lines, the
+report excerpts' lock lines) and the specification's paragraph on scan
+chains.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
