@@ -267,7 +267,8 @@ E55    final         -325.2       -81.0      -227.2   1,714     0        27,878
 =====  ============  ===========  =========  =======  ========  =======  ======
 
 E55's final-stage figures come from a session with both corners, as
-E53's do. Sign-off has not judged E55.
+E53's do. Sign-off has not judged E55. ``runs/route_top_e55.png`` is its
+routed picture, made as E53's.
 
 8 Not done or unchecked
 =======================
