@@ -8,6 +8,7 @@ module dfu_bank #(
 ) (
   input  wire           clk,
   input  wire           rst_n,
+  input  wire           rst_next_n,
   input  wire           scan_en,
   input  wire [1:0]     bank_index,
 
@@ -83,6 +84,7 @@ module dfu_bank #(
   ) u_window (
     .clk            (clk),
     .rst_n          (rst_n),
+    .rst_next_n     (rst_next_n),
     .scan_en        (scan_en),
     .sweeping       (sweeping),
     .bank_index     (bank_index),

@@ -147,6 +147,7 @@ module dfu_slice #(
   ) u_bank (
     .clk           (clk),
     .rst_n         (rst_q),
+    .rst_next_n    (rst_n),
     .scan_en       (scan_en),
     .bank_index    (slice_index),
     .req_valid     (source_valid & source_bank_match),

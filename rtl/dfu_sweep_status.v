@@ -46,6 +46,7 @@ module dfu_sweep_status #(
     end
   end
 
-  assign init_busy = remaining != 9'd0;
+  // Busy from the first cycle of a reset, before the reset loads the timer
+  assign init_busy = !rst_n || remaining != 9'd0;
 
 endmodule

@@ -7,6 +7,7 @@ module dfu_window #(
 ) (
   input  wire           clk,
   input  wire           rst_n,
+  input  wire           rst_next_n,
   input  wire           scan_en,
   input  wire           sweeping,
   input  wire [1:0]     bank_index,
@@ -336,6 +337,9 @@ module dfu_window #(
 
   assign fill_write = fill_full_q & ~sweeping & ~pick_valid;
 
+  // fill_ready_q also takes the slice's reset input, one edge ahead of the
+  // window's registered reset, so that fill_ready is low from the first
+  // cycle of a reset and still comes straight from a register.
   always @(posedge clk) begin
     if (!rst_n) begin
       fill_full_q   <= 1'b0;
@@ -343,7 +347,7 @@ module dfu_window #(
       fill_select_q <= {W{1'b0}};
     end else begin
       fill_full_q   <= fill_full_next;
-      fill_ready_q  <= ~fill_full_next;
+      fill_ready_q  <= ~fill_full_next & rst_next_n;
       if (fill_accept) begin
         fill_select_q <= {{(W-1){1'b0}}, 1'b1} << fill_entry;
       end
