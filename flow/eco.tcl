@@ -141,7 +141,7 @@ log_step setup
 # which is a delay cell, so they are freed for this step only. The
 # repair adds no buffer where setup slack does not cover it.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
 log_step hold
 
 # ----------------------------------------------------------------------------
