@@ -31,7 +31,9 @@ Port           Dir  Width  Clock    Meaning
 ``clk``        in   1               Core clock, 940 ps
 ``rst_n``      in   1      clk      Core reset, active low, synchronous
 ``cfg_rst_n``  in   1      clk      Configuration reset, active low, synchronous.
-                                    It also flushes the core (section 9).
+                                    It also flushes the core (section 9). It is
+                                    the reset of the AXI4-Lite interface, so the
+                                    master is in reset while it is low.
 ``l2_rst_n``   in   1      clk      Reset of the L2 path, active low,
                                     synchronous. Asserted whenever the L2 that
                                     serves the block is reset, and at power-on.
@@ -199,7 +201,8 @@ Port                     Dir  Width  Meaning
 ``fill_valid``           in   1      Fill from the top, a one-cycle pulse that is
                                      always taken
 ``fill_ready``           out  1      Fill register free, from a register. Once
-                                     high it stays high until a fill arrives.
+                                     high it stays high until a fill arrives or
+                                     the slice is reset.
 ``fill_entry``           in   5      The ``miss_entry`` of the request answered
 ``fill_data``            in   128    Line data. A sampler's 64 bits are in
                                      [63:0].
@@ -211,6 +214,13 @@ Port                     Dir  Width  Meaning
 The three ``req_in`` groups each hold ``valid`` (4), ``bank`` (8), ``set``
 (32), ``tag`` (88) and ``sampler`` (4), in the order of the neighbour's own
 lanes. A bank takes the requests whose bank field equals its slice index.
+
+The slice's own reset and sweep timing is as follows. For ``rst_n`` sampled
+low at edge t, ``lane_req_ready`` and ``fill_ready`` are low from cycle t+1 and
+``lane_desc_valid`` from cycle t+2. With u the last edge at which ``rst_n`` is
+sampled low, ``lane_req_ready`` rises in cycle u+258. For ``cfg_invalidate``
+high at edge k, ``lane_req_ready`` is low from cycle k+1 and rises in cycle
+k+257. A fill arrives at least 9 cycles after the edge that takes its miss.
 
 4 Lane interface
 ================
@@ -428,10 +438,8 @@ The rules of the L2 interface are listed below.
   normal state, because up to 96 misses can be outstanding.
 * After a core reset, fills are taken and dropped until every fill owed from
   before the reset has arrived, and no request is issued before then.
-* Fills still owed at a core or configuration reset alone must still be
-  delivered. They are taken and dropped (section 9).
-* At a reset of both domains together, L2 must discard every fill still owed,
-  because the DFU forgets its outstanding requests.
+* Fills still owed at a core or configuration reset, alone or together, must
+  still be delivered. They are taken and dropped (section 9).
 
 7 Configuration port
 ====================
@@ -462,6 +470,9 @@ performed at the first ``cfg_clk`` edge after both have been taken, and
 from the acceptance of their channel until the write response has been taken.
 A read captures the register's value at the edge that takes its address, and
 ``axi_rvalid`` rises at that edge. ``axi_arready`` stays low while
+``axi_rvalid`` is high. Outside a configuration reset, ``axi_awready`` and
+``axi_wready`` are high except from the acceptance of their channel until the
+write response has been taken, and ``axi_arready`` is high except while
 ``axi_rvalid`` is high. Responses hold until taken, and both are always OKAY.
 
 Address bits [1:0] are ignored. An unmapped address reads as 0 and ignores
@@ -611,7 +622,8 @@ An invalidation works the same way without a reset. Let edge p be the first
 ``clk`` edge after the ``cfg_clk`` edge that performs the CTRL write.
 STATUS.INIT_BUSY is 1 from cycle p+1, ``lane_req_ready`` is low from cycle p+2
 while the banks sweep, and it rises again in cycle p+258, the cycle in which
-STATUS.INIT_BUSY falls.
+STATUS.INIT_BUSY falls. A CTRL write performed at edge u, the last edge of a
+reset, ends its sweep one cycle after the reset's, in cycle u+260.
 
 A reset of the configuration domain holds ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low from cycle t+1, where
@@ -680,6 +692,8 @@ Out-of-bounds handle between in-bounds ones      The null descriptor is returned
 Several banks broadcast to one lane              Up to four broadcasts in one cycle are written into
                                                  the lane's return slots. None is lost.
 Fill offered while the staging is full           l2_fill_ready is low and the fill waits in L2.
+Window full of waiting misses                    Requests of other lanes to that bank wait until a
+                                                 fill frees an entry. None is lost.
 Staged fills for several banks                   The order in which staged fills reach their banks is
                                                  free.
 AXI write and read in one cycle                  They proceed independently. A read returns the value

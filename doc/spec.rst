@@ -666,13 +666,13 @@ Fill staging                     64     Against 96 outstanding misses (4 banks o
 13.2 Window depth
 -----------------
 
-The window depth moves the slice's size most. Below 16 entries, a window could
-be filled by lines waiting for fills while some of the 16 lanes have no entry,
-and those lanes would stall behind misses they did not cause. Above 32, the
-entry index no longer fits the 5 bits that it has in ``l2_req_id``, and the
-pick loop's fan-out grows past what one cycle can close. The plan takes 24,
-which leaves 8 entries beyond one per lane for lines waiting on L2, and the
-accepted range is 16 to 32. A multiple of 4 keeps the four entry groups of
+The window depth moves the slice's size most. A lane holds at most 4 entries
+of a bank (its entry queue, section 4.1), so the waiting misses of six lanes
+can fill a bank's 24 entries, and other lanes' requests to that bank, hits
+among them, then wait for a fill. Below 16 entries, four lanes' misses would
+be enough for that. Above 32, the entry index no longer fits the 5 bits that it
+has in ``l2_req_id``, and the pick loop's fan-out grows past what one cycle can
+close. The plan takes 24, and the accepted range is 16 to 32. A multiple of 4 keeps the four entry groups of
 section 4.1 equal. W is set after the first synthesis to bring the
 slice nearest its planned size. If the slice is still off with W at a bound,
 the planned size is corrected here and the floorplan is sized from the measured
