@@ -82,6 +82,11 @@ package dfu_ref_model;
   bit          window_monitor_present = 0;
   longint      window_pressure_events = 0;
 
+  // Set by the slice monitor, which counts for each slice the first reset
+  // cycles that follow a cycle with fill_ready high
+  bit          slice_monitor_present  = 0;
+  longint      slice_reset_entries [4] = '{default: 0};
+
   // Picks and fill writes of the bank windows, logged while enabled
   typedef struct {
     longint      clock_edge;

@@ -1005,12 +1005,68 @@ module dfu_tb;
                                             handle_bank(owed_handles[index]), mark)));
   endtask
 
+  // A read offered at the cfg_clk edge before edge t, at which a reset is
+  // first sampled low, has its address taken at edge t+1. The top is in
+  // reset in cycle t+1, so STATUS.INIT_BUSY and CTRL bit 0 must read 1 there,
+  // and in every later read whose address is taken before edge u+259.
+  task automatic case_busy_from_first_reset_cycle();
+    logic [11:0] address;
+    string       reset_name;
+    string       register_name;
+    longint      first_edge;
+    logic [31:0] value;
+
+    note("INIT_BUSY from the first cycle of each reset");
+    stop_traffic();
+    quiet_l2();
+    drain();
+    wait_axi();
+    axi.rready_percent = 100;
+    for (int l2_path = 0; l2_path < 2; l2_path++)
+      for (int status = 0; status < 2; status++)
+        for (int edges = 1; edges <= 3; edges++) begin
+          address       = status ? REG_STATUS : REG_CTRL;
+          register_name = status ? "STATUS" : "CTRL";
+          reset_name    = l2_path ? "l2_rst_n" : "rst_n";
+
+          // Idle, swept and reading 0 before the reset
+          read_word(address, value);
+          if (value != 32'h0)
+            fail($sformatf("resets: %s read %08h before the %s reset", register_name, value, reset_name));
+          step(4);
+          align_to_cfg_phase(0);
+          first_edge = cycle + 1;
+          axi.read(address, READ_COLLECT);
+          apply_reset(!l2_path, 0, edges, l2_path);
+          wait_axi();
+          if (axi.results[$].address_cycle != first_edge + 1)
+            fail($sformatf("resets: %s read address taken at edge %0d, not t+1 = %0d",
+                           register_name, axi.results[$].address_cycle, first_edge + 1));
+          if (axi.results[$].data != 32'h1)
+            fail($sformatf("resets: %s read taken at edge t+1 of a %0d-cycle %s reset returned %08h, INIT_BUSY expected 1",
+                           register_name, edges, reset_name, axi.results[$].data));
+
+          // Later reads until the sweep ends
+          do begin
+            longint address_edge;
+            read_word(address, value);
+            address_edge = axi.results[$].address_cycle;
+            if (value != 32'(address_edge < last_reset_edge + READY_RISE))
+              fail($sformatf("resets: %s read taken at edge u+%0d of a %s reset returned %08h, expected %0d",
+                             register_name, address_edge - last_reset_edge, reset_name, value,
+                             address_edge < last_reset_edge + READY_RISE));
+          end while (value != 32'h0);
+        end
+    check_status_counters();
+  endtask
+
   task automatic test_resets();
     logic [31:0] handles [$];
     bit          samplers [$];
     heap_config_t second_heap;
 
     bring_up(default_config());
+    case_busy_from_first_reset_cycle();
     texel.mode = BEATS_BURST;
     prepare_credit_lines();
 
@@ -1197,6 +1253,15 @@ module dfu_tb;
     program_heap(default_config());
     check_credits("resets");
     check_window_capacity("resets");
+
+    // The slice monitor must have seen fill_ready high just before a reset.
+    if (slice_monitor_present)
+      for (int slice = 0; slice < 4; slice++) begin
+        note($sformatf("resets: slice %0d entered reset %0d times with fill_ready high",
+                       slice, slice_reset_entries[slice]));
+        if (slice_reset_entries[slice] == 0)
+          fail($sformatf("resets: slice %0d never entered reset with fill_ready high", slice));
+      end
   endtask
 
   // ==========================================================================

@@ -43,10 +43,11 @@ models="$models $out/models/ICGx1_ASAP7_75t_R.v"
 
 # Build, with DESIGN_FILES in place of design.json's RTL list if it is set
 design=${DESIGN_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
-# The window monitor binds into the RTL's own modules, so it is built here
-# and kept out of design.json's bench, which also runs on netlists.
+# The window and slice monitors bind into the RTL's own modules, so they are
+# built here and kept out of design.json's bench, which also runs on netlists.
 bench="tb/dfu_ref_model.sv tb/dfu_lane_driver.sv tb/dfu_scoreboard.sv tb/dfu_l2_model.sv
-       tb/dfu_axi_master.sv tb/dfu_texel_agent.sv tb/dfu_tb.sv tb/dfu_window_monitor.sv"
+       tb/dfu_axi_master.sv tb/dfu_texel_agent.sv tb/dfu_tb.sv tb/dfu_window_monitor.sv
+       tb/dfu_slice_monitor.sv"
 verilator --binary --timing -j "$threads" --build-jobs "$threads" -Wno-fatal -Wno-lint \
   -Wno-style --timescale 1ns/1ps --top-module dfu_tb -Mdir "$out/obj" -o dfu_tb \
   $bench $models $design > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
