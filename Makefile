@@ -32,7 +32,7 @@ bench:
 # Function checks of signoff
 # ----------------------------------------------------------------------------
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function:
 	signoff run signoff/dfu_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/ci/dfu_top_function
@@ -67,7 +67,7 @@ signoff: layout
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: function ci-flow early
+ci: function bench ci-flow early
 
 clean:
 	rm -rf build/ci build/tb build/model

@@ -173,8 +173,8 @@ generated file and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: signoff's lock, design, bench and mutant checks of the top, the slice through global placement with its constraint and floorplan checks, and `signoff --early` on both levels |
-| `make bench` | The bench's runs with Verilator, outside signoff |
+| `make ci` | The test command of CI: signoff's lock, design, bench, mutant and coverage checks of the top, the bench with its monitors bound into the RTL (`make bench`), the slice through global placement with its constraint and floorplan checks, and `signoff --early` on both levels |
+| `make bench` | The bench's runs with Verilator and the monitors that bind into the RTL (windows, lane queues, slice readies), which signoff's bench leaves out because it also runs on netlists |
 | `make model` | Both Murphi models (outside CI, about 3 minutes) |
 | `make place-slice`, `make place-top` | Synthesis, floorplan and placement of one level |
 | `make floorplan-check` | The floorplan and scan targets held against both placed levels |
