@@ -855,8 +855,11 @@ The models were cut down to finish within five minutes. Left out are:
 15 Revisions
 ============
 
-The RTL of revision A is frozen at commit 0095708. Every later change to it
-needs a reason from a report, a review finding or a failing test. The outlines
+The RTL of revision A is frozen at commit 3b9d213. Its one change from the
+first freeze (0095708) makes STATUS.INIT_BUSY and the slice's ``fill_ready``
+follow a reset from its first cycle, for two failing reset cases of the bench.
+Every later change to it needs a reason from a report, a review finding or a
+failing test. The outlines
 measured at the freeze are listed below.
 
 =====================  ====================  ====================  ===========  ==========

@@ -19,10 +19,14 @@ inner halves. The routed slice of run E50 is `runs/route_slice_e50.png`,
 standing tall with the SRAM cluster in its north-east corner, and the
 placed slice and top are `runs/place_slice_p13.png` and
 `runs/place_top_p14.png` (runs P13 and P14). The RTL is frozen at commit
-`0095708`.
+`3b9d213`, whose one change from the first freeze (`0095708`) makes
+STATUS.INIT_BUSY and the slice's `fill_ready` follow a reset from its
+first cycle.
 
-Both levels have been routed, streamed and judged on the frozen RTL. The
-slice's layout E50 (its ECO stage's route) has had a whole sign-off run,
+Every layout figure below comes from the RTL of `0095708`, before that
+change. The slice is being rebuilt from `3b9d213` (runs from S56 on,
+`runs/reset_mends.rst`), and the top's layout and sign-off of both levels
+on it are still to run. On the earlier RTL, the slice's layout E50 (its ECO stage's route) has had a whole sign-off run,
 X51, in which every group passed but routing, DRC and LVS at its SRAM
 cluster, slack and slew. The top is now built on E50's routed views with
 a fixed buffer at both ends of every link between slices (`1264c1e`),
@@ -41,49 +45,52 @@ those before `runs/links_and_whole_runs.rst`, `runs/texel_columns.rst`,
 ## Targets and results
 
 The table compares the targets of the requirements with what has been measured
-so far. Function figures come from CI on commit `14bffc7`, layout
-figures from the runs named, whose commits the run table gives. Figures of
-runs X10 and X11 are from the RTL before the freeze and the wide slice
-outline, and are marked so. CI (`.ci/run`, with an empty HOME) last passed
-on commit `14bffc7` (27 minutes); the commits after it change only this
-line, the run table and record (runs K55 and E55, X52's report lines, the
-report excerpts' lock lines) and the specification's paragraph on scan
-chains.
+so far. Function figures come from CI on commit `e224c36` (RTL `3b9d213`),
+layout figures from the runs named, whose commits the run table gives.
+Timing figures are estimates: the SRAMs have a typical view only, which
+sign-off and the flow derate by 10 %, and the top's figures rest on the
+slice's abstract and timing views. None of the worst paths named below
+starts or ends at an SRAM; how many of the other failing endpoints do was
+not counted. CI (`.ci/run`, with an empty HOME) last passed on commit
+`e224c36` in 17.6 minutes (1,054 s, against the aim of 20 minutes), beside
+the slice's detailed route; the commits after it change only this README,
+the specification's revision paragraph and the run table and record.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Merged handles per cycle | >= 16.0 | 16.0 (also 16.0 with 13/1/1/1 and 7/3/3/3 splits) | CI, bench `+test=workload` |
 | Distinct handles per cycle | >= 4.0 | 4.0 | CI, bench `+test=workload` |
 | Hit latency | <= 9 cycles | 8 cycles | CI, bench `+test=latency` |
-| Bench | all pass | 10 of 10 items | CI |
+| Bench | all pass | 10 of 10 items; `make bench` 7 of 7 runs with the monitors bound into the RTL | CI |
 | Gate simulation, equivalence, RTL match | all pass | slice: gatesim 14 of 14, equiv 6 of 6, rtl 6 of 6 on E50; top: gatesim 14 of 14, equiv 6 of 6, rtl 6 of 6 on E53 | X51, X52 |
-| Mutants | 85 % of 30, 70 % of 20 in control | both draws pass both bars (2 of 2 items each); the top's one survivor of X30 is equivalent (see below) | X51, X52, X30 |
-| Coverage | 90 % lines and branches | slice 3 of 3 items, top 3 of 3 items on the frozen RTL | X51, X52 |
+| Mutants | 85 % of 30, 70 % of 20 in control | top: 29 of 30 and 20 of 20 on `3b9d213`; slice and top draws passed both bars on `0095708`; the one survivor is equivalent (see below) | CI, X51, X52, X30 |
+| Coverage | 90 % lines and branches | 100 % of 673 lines and 100 % of 328 branches (top, all RTL) | CI |
 | Cells per slice | about 26,000 (signoff size bar 78,000 without buffers and ties) | 83,758 at the floorplan, 100,423 routed, size check 2 of 2 | S17, E50, X51 |
 | Cells at the top | about 14,000 (ceiling 28,000) | 11,147 logic cells at the floorplan and 5,920 link buffers, 28,140 routed, size check 2 of 2 | F53, E53, X52 |
 | Slice outline | 3:2 at 46 % starting utilization | 154.224 x 231.120 um (stood tall), 46.3 %, kept in the final layout | E27, `make targets-slice` 4 of 4 |
 | Top channels | <= 12 um | 11.976 um, spine and channel | F14, floorplan check 38 of 38 |
 | SLVT share per level | <= 28 % | 6.1 % slice, 3.3 % top (final) | E50, E53 |
-| Placed setup slack at SS | within about 5 % (-47 ps) | slice +0.0 ps; top -39.3 ps on E50's routed views with the link buffers | P38, P53 |
+| Placed setup slack at SS (estimate) | within about 5 % (-47 ps) | slice +0.0 ps; top -39.3 ps on E50's routed views with the link buffers | P38, P53 |
 | Global route overflow | 0 | slice 445 over the SRAM cluster (304 in R29); top 1,711 with the link buffers (M6 1,565), against 33,930 with the links buffered by placement and 3,440 unbuffered | R38, R53, R46, R40 |
 | Detailed route | 0 violations | slice 57 after the ECO stage's pass 16 (65 in D38), M4 shorts at the SRAM cluster; top 0 after seven passes and 0 after the ECO stage's route | K38, D38, D53, K53 |
-| Setup slack at SS | >= 0 | slice -120.2 ps, top -243.4 ps at sign-off; flat -426.1 ps on E38 and E41 (not repeated on E50 and E53) | X51, X52, flat timing check on X42 and X43 |
-| Hold slack | >= 0 | slice -5.8 ps (FF); top passes in the functional mode at every corner and misses by 39.3 ps in the shift mode (FF) at sign-off; flat -164.0 ps (SS) and -139.8 ps (FF) on E38 and E41 | X51, X52, flat timing check |
-| Clock arrival, slice flops against top registers | within 47 ps | -1.7 to +27.0 ps (slow), +9.3 to +26.4 ps (fast), the south-west slice latest | `make clock-levels` on E27 and E30 |
+| Setup slack at SS (estimate) | >= 0 | slice -120.2 ps, top -243.4 ps at sign-off; flat -426.1 ps on E38 and E41 (not repeated on E50 and E53) | X51, X52, flat timing check on X42 and X43 |
+| Hold slack (estimate) | >= 0 | slice -5.8 ps (FF); top passes in the functional mode at every corner and misses by 39.3 ps in the shift mode (FF) at sign-off; flat -164.0 ps (SS) and -139.8 ps (FF) on E38 and E41 | X51, X52, flat timing check |
+| Clock arrival, slice flops against top registers (estimate) | within 47 ps | -1.7 to +27.0 ps (slow), +9.3 to +26.4 ps (fast), the south-west slice latest | `make clock-levels` on E27 and E30 |
 | Static IR drop | 3 % shared: slice 1 %, top 2 % | slice 0.75 % (VDD) and 0.55 % (VSS) on E50; top 3.66 % and 4.89 % on E53, now with the slices' 57.2 mW each; added 4.41 % and 5.44 % | X51, X52, `checks/ir_levels.py` on their reports |
 | DRC, LVS | sign-off | slice: 83 DRC markers (77 V1.S.3) and one LVS short, at the router's leftover shorts; top: LVS passes on E53, DRC not judged (354 windows) | X51, X52 |
-| Scan flush, four-state reset | own checks | four-state 12 of 12 on the frozen RTL; scan flush of the slice 16 of 16 on E38, of the top 76 of 76 on E41 (38 chains through the slices) | `make checks`, `make scan-flush-slice`, `make scan-flush-top` |
+| Scan flush, four-state reset | own checks | four-state 12 of 12 on `3b9d213`; scan flush of the slice 16 of 16 on E38, of the top 76 of 76 on E41 (38 chains through the slices) | `make checks`, `make scan-flush-slice`, `make scan-flush-top` |
 
 ## Status
 
 Closed: the specification and interface documents, the design review table
 with both reviews and the floorplan changes R17 to R19, both Murphi protocol models
-(`make model`), the complete RTL of both levels, frozen at `0095708`, the
-self-checking bench with its seven runs and the cases of both reviews, the
+(`make model`), the complete RTL of both levels, frozen at `3b9d213`, the
+self-checking bench with its seven runs, its monitors and the cases of both
+reviews, coverage and mutants in CI, the
 constraints of both levels in both modes, synthesis, floorplan, placement
 within the 5 % target at both levels (+0.0 ps in P38, -39.3 ps in P53), scan
 and clock trees of both levels, both levels routed and streamed on the
-frozen RTL (E50, E53), the top's detailed route without a violation (D53,
+RTL of `0095708` (E50, E53), the top's detailed route without a violation (D53,
 K53), a whole sign-off run of the slice on E50 (X51, which renewed the
 slice's figures in `runs/signoff.csv`) with its audit groups passing, every
 group of the top but its DRC on E53 (X52), in which LVS, routing and the
@@ -92,6 +99,12 @@ which all run (flat timing fails, see below).
 
 Open:
 
+- Both layouts on the frozen RTL. E50 and E53 predate `3b9d213`, so the
+  slice is rebuilt from it (from S56 on), after which the top must be
+  built on the new slice's views and both levels judged by sign-off
+  again. The items below are those of E50 and E53.
+- Revision B (ECO 1 in the slices, ECO 2 at the top, at both levels) is
+  not begun.
 - Slice timing. Sign-off reads -120.2 ps of setup at SS on E50 (X51, X50),
   from `lane_desc_ready[1]` into the descriptor clock gate's enable
   first, whose gate is clocked 200 ps before the flops' mean; -14.5 ps of
