@@ -140,8 +140,12 @@ log_step setup
 # drives. Hold repair takes the buffer with the most delay for its area,
 # which is a delay cell, so they are freed for this step only. The
 # repair adds no buffer where setup slack does not cover it.
+# On the slice the repair stopped gaining after about 480 steps, with
+# u_bank.fill_word[69]_reg/D left at -15.2 ps, and then added some 2,400
+# buffers in 2,600 steps without moving the total, so it is bounded.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+set hold_iterations 1000
+repair_timing -hold -hold_margin $eco_hold_margin -max_iterations $hold_iterations -verbose
 log_step hold
 
 # ----------------------------------------------------------------------------
