@@ -140,12 +140,14 @@ log_step setup
 # drives. Hold repair takes the buffer with the most delay for its area,
 # which is a delay cell, so they are freed for this step only. The
 # repair adds no buffer where setup slack does not cover it.
-# On the slice the repair stopped gaining after about 480 steps, with
-# u_bank.fill_word[69]_reg/D left at -15.2 ps, and then added some 2,400
-# buffers in 2,600 steps without moving the total, so it is bounded.
+# On the slice the repair stopped gaining after 451 buffers, with
+# u_bank.fill_word[69]_reg/D left at -15.2 ps, and then went on adding
+# buffers without moving the total, pass after pass, whatever its
+# iteration bound. Its buffers are therefore bounded at 0.6 % of the
+# slice's cells, about 590. The top's K53 took 463, 1.7 % of its cells.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-set hold_iterations 1000
-repair_timing -hold -hold_margin $eco_hold_margin -max_iterations $hold_iterations -verbose
+set hold_buffer_percent [dict get {dfu_slice 0.6 dfu_top 20} $design]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 log_step hold
 
 # ----------------------------------------------------------------------------
