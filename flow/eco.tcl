@@ -147,7 +147,15 @@ log_step setup
 # slice's cells, about 590. The top's K53 took 463, 1.7 % of its cells.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set hold_buffer_percent [dict get {dfu_slice 0.6 dfu_top 20} $design]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+# Reaching the bound ends the repair with RSZ-0060, an error, and the
+# stage goes on with the buffers placed so far.
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
+              -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "hold repair stopped at its bound of $hold_buffer_percent % in buffers"
+}
 log_step hold
 
 # ----------------------------------------------------------------------------
