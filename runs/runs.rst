@@ -194,6 +194,19 @@ R55    dfu_top     global route  -146.6       -33.6      -306.0  1,714     n/a  
 D55    dfu_top     detail route  -198.3       -30.4      -116.6  1,714     0        3,692       ``0095708``
 K55    dfu_top     ECO route     -236.9       -56.6      +2.1    n/a       0        3,723       ``0095708``
 E55    dfu_top     final         -325.2       -81.0      -227.2  1,714     0        3,723       ``0095708``
+S56    dfu_slice   synthesis     n/a          n/a        n/a     n/a       n/a      n/a         ``3b9d213``
+F56    dfu_slice   floorplan     +20.6        0.0        n/a     n/a       n/a      11,719      ``3b9d213``
+G56    dfu_slice   global place  -180.8       -115.7     n/a     n/a       n/a      11,719      ``3b9d213``
+P56    dfu_slice   placement     +0.0         0.0        n/a     n/a       n/a      12,537      ``3b9d213``
+C56    dfu_slice   clock tree    -136.1       -42.9      +4.1    n/a       n/a      13,528      ``3b9d213``
+R56    dfu_slice   global route  -187.5       -149.5     -37.7   431       n/a      13,528      ``3b9d213``
+D56    dfu_slice   detail route  -182.2       -174.2     -32.4   431       40       13,528      ``3b9d213``
+K56    dfu_slice   ECO repair    -142.1       -126.9     -15.2   n/a       n/a      n/a         ``3b9d213``
+F57    dfu_top     floorplan     +3.9         0.0        n/a     n/a       n/a      2,730       ``3b9d213``
+G57    dfu_top     global place  -231.4       -22.3      n/a     n/a       n/a      2,730       ``3b9d213``
+P57    dfu_top     placement     -13.2        -0.09      n/a     n/a       n/a      3,191       ``3b9d213``
+C57    dfu_top     clock tree    -192.5       -58.1      -364.4  n/a       n/a      3,546       ``3b9d213``
+R57    dfu_top     global route  -254.6       -61.6      -347.8  1,744     n/a      3,546       ``3b9d213``
 =====  ==========  ============  ===========  =========  ======  ========  =======  ==========  =====================
 
 Hold is the worse of the slow and fast corners, and it was analysed only
@@ -335,6 +348,13 @@ C54, R54 and C55 to E55 continue P53 with the scan chain changes that
 became ``486da14``. These runs and the sign-off runs X51 and X52 are
 recorded in the run record "Link buffers at the top, and E50 judged
 whole".
+S56 to K56 build the slice from the RTL of ``3b9d213`` through make with
+8 threads, with the flow of ``afbc3c2`` to D56 and of ``e53e24b`` for
+K56; D56's figures are the ECO stage's extraction of its database, one
+corner a session. F57 to R57 are a probe of the top on C56's clock-tree
+views in a folder of its own (``7db8d51``, 4 threads), whose views were
+written there by the committed views script. These runs are recorded in
+the run record "Reset mends taken into the slice".
 
 2 Records
 =========

@@ -37,8 +37,8 @@ layout E53 on LVS, routing and the slice's abstract (X52, every group
 but DRC). The top's setup, output setup, shift-mode hold, slew, port
 skew and IR drop stay open, and its DRC has never been judged. Each open
 item has its cause in `signoff/pending`. The design is **not signed
-off**. The record of the latest runs is `runs/link_buffers.rst`, and of
-those before `runs/links_and_whole_runs.rst`, `runs/texel_columns.rst`,
+off**. The record of the latest runs is `runs/reset_mends.rst`, and of
+those before `runs/link_buffers.rst`, `runs/links_and_whole_runs.rst`, `runs/texel_columns.rst`,
 `runs/shared_nets.rst`, `runs/slice_and_top.rst`, `runs/paired_pins.rst`,
 `runs/routed_slice.rst` and `runs/tall_slice.rst`.
 
