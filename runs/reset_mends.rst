@@ -107,7 +107,41 @@ corner), so setup does not bar a delay cell there, and why the repair
 places none was not found. A hold buffer on this net, or the fill
 registers' leaves nearer the mean arrival, would mend it.
 
-4 A probe of the top on C56's views
+4 K56 and E56
+=============
+
+K56 is the ECO stage with the buffer bound: 649 cells added, 23 resized
+and 1,003 swapped in threshold voltage, setup at SS -142.1 ps and hold at
+FF -15.2 ps (28 endpoints) after its repair. Its route stopped once on
+DRT-1231 (``g_lane[3].u_return.data[398]_reg/SE``, a pin without an
+access point), and the flow's retry, which took that net's wires out,
+went from 16,746 violations after its first pass to 37 at pass 16, where
+it stops. E56 streams it, and the views and abstract were written from
+it, one corner a session.
+
+=======================  ==================  ==================
+Figure                   E50 (0095708)       E56 (3b9d213)
+=======================  ==================  ==================
+Router violations        57                  37
+Setup at SS, extracted   -120.2 ps (K38)     -195.2 ps (K56)
+Hold at FF, extracted    -5.8 ps, 11 ends    -14.3 ps, 37 ends
+Final stage, SS / FF     -131.4 / -5.8 ps    -196.1 / -12.9 ps
+Cells                    100,423             99,345
+Cell area                13,701 um2          13,601 um2
+SLVT share               6.1 %               5.8 %
+=======================  ==================  ==================
+
+Setup is worse by 75 ps at the same path, ``lane_desc_ready[1]`` into
+the descriptor clock gate's enable of lane 1 (-195.2 ps), followed by
+the return slots' gates of lane 2 and the fill register's gate. Of the
+37 hold misses at FF, 17 are fill registers on ``fill_data`` inputs, led
+by ``fill_word[69]`` at -14.3 ps. The level targets pass on E56 (``make
+targets-slice``, 4 of 4), as do the scan flush of its eight chains
+(``make scan-flush-slice``, 16 of 16) and the floorplan check on P56 (42
+of 42). The routed picture is ``runs/route_slice_e56.png``. Sign-off has not
+judged E56, and the top has not been built on its views.
+
+5 A probe of the top on C56's views
 ===================================
 
 F57 to R57 build the top of ``3b9d213`` on C56's clock-tree views and

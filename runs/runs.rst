@@ -202,6 +202,8 @@ C56    dfu_slice   clock tree    -136.1       -42.9      +4.1    n/a       n/a  
 R56    dfu_slice   global route  -187.5       -149.5     -37.7   431       n/a      13,528      ``3b9d213``
 D56    dfu_slice   detail route  -182.2       -174.2     -32.4   431       40       13,528      ``3b9d213``
 K56    dfu_slice   ECO repair    -142.1       -126.9     -15.2   n/a       n/a      n/a         ``3b9d213``
+K56    dfu_slice   ECO route     -195.2       -145.9     -14.3   n/a       37       n/a         ``3b9d213``
+E56    dfu_slice   final         -196.1       -147.2     -12.9   n/a       37       13,601      ``3b9d213``
 F57    dfu_top     floorplan     +3.9         0.0        n/a     n/a       n/a      2,730       ``3b9d213``
 G57    dfu_top     global place  -231.4       -22.3      n/a     n/a       n/a      2,730       ``3b9d213``
 P57    dfu_top     placement     -13.2        -0.09      n/a     n/a       n/a      3,191       ``3b9d213``
@@ -350,7 +352,7 @@ recorded in the run record "Link buffers at the top, and E50 judged
 whole".
 S56 to K56 build the slice from the RTL of ``3b9d213`` through make with
 8 threads, with the flow of ``afbc3c2`` to D56 and of ``e53e24b`` for
-K56; D56's figures are the ECO stage's extraction of its database, one
+K56 and E56; D56's figures are the ECO stage's extraction of its database, one
 corner a session. F57 to R57 are a probe of the top on C56's clock-tree
 views in a folder of its own (``7db8d51``, 4 threads), whose views were
 written there by the committed views script. These runs are recorded in

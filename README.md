@@ -24,9 +24,11 @@ STATUS.INIT_BUSY and the slice's `fill_ready` follow a reset from its
 first cycle.
 
 Every layout figure below comes from the RTL of `0095708`, before that
-change. The slice is being rebuilt from `3b9d213` (runs from S56 on,
-`runs/reset_mends.rst`), and the top's layout and sign-off of both levels
-on it are still to run. On the earlier RTL, the slice's layout E50 (its ECO stage's route) has had a whole sign-off run,
+change, unless it names run E56. The slice has been rebuilt from
+`3b9d213` to its GDS and views (E56, `runs/reset_mends.rst`, picture
+`runs/route_slice_e56.png`): 37 router violations, setup -196.1 ps at SS
+and hold -12.9 ps at FF on the flow's extraction. Sign-off has not judged
+it, and the top's layout on it is still to run. On the earlier RTL, the slice's layout E50 (its ECO stage's route) has had a whole sign-off run,
 X51, in which every group passed but routing, DRC and LVS at its SRAM
 cluster, slack and slew. The top is now built on E50's routed views with
 a fixed buffer at both ends of every link between slices (`1264c1e`),
@@ -45,16 +47,17 @@ those before `runs/link_buffers.rst`, `runs/links_and_whole_runs.rst`, `runs/tex
 ## Targets and results
 
 The table compares the targets of the requirements with what has been measured
-so far. Function figures come from CI on commit `e224c36` (RTL `3b9d213`),
+so far. Function figures come from CI on commit `c6e7317` (RTL `3b9d213`),
 layout figures from the runs named, whose commits the run table gives.
 Timing figures are estimates: the SRAMs have a typical view only, which
 sign-off and the flow derate by 10 %, and the top's figures rest on the
 slice's abstract and timing views. None of the worst paths named below
 starts or ends at an SRAM; how many of the other failing endpoints do was
-not counted. CI (`.ci/run`, with an empty HOME) last passed on commit
-`e224c36` in 17.6 minutes (1,054 s, against the aim of 20 minutes), beside
-the slice's detailed route; the commits after it change only this README,
-the specification's revision paragraph and the run table and record.
+not counted. CI (`.ci/run`, with an empty HOME) passed on commit `e224c36` in 17.6
+minutes and on `c6e7317` in 17.8 minutes (1,054 s and 1,069 s, against the
+aim of 20 minutes), each beside a slice flow run of 8 threads; the commits
+after `c6e7317` change only this README, the run table and record and the
+E56 picture.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -78,7 +81,7 @@ the specification's revision paragraph and the run table and record.
 | Clock arrival, slice flops against top registers (estimate) | within 47 ps | -1.7 to +27.0 ps (slow), +9.3 to +26.4 ps (fast), the south-west slice latest | `make clock-levels` on E27 and E30 |
 | Static IR drop | 3 % shared: slice 1 %, top 2 % | slice 0.75 % (VDD) and 0.55 % (VSS) on E50; top 3.66 % and 4.89 % on E53, now with the slices' 57.2 mW each; added 4.41 % and 5.44 % | X51, X52, `checks/ir_levels.py` on their reports |
 | DRC, LVS | sign-off | slice: 83 DRC markers (77 V1.S.3) and one LVS short, at the router's leftover shorts; top: LVS passes on E53, DRC not judged (354 windows) | X51, X52 |
-| Scan flush, four-state reset | own checks | four-state 12 of 12 on `3b9d213`; scan flush of the slice 16 of 16 on E38, of the top 76 of 76 on E41 (38 chains through the slices) | `make checks`, `make scan-flush-slice`, `make scan-flush-top` |
+| Scan flush, four-state reset | own checks | four-state 12 of 12 on `3b9d213`; scan flush of the slice 16 of 16 on E56 (and E38), of the top 76 of 76 on E41 (38 chains through the slices) | `make checks`, `make scan-flush-slice`, `make scan-flush-top` |
 
 ## Status
 
@@ -99,10 +102,13 @@ which all run (flat timing fails, see below).
 
 Open:
 
-- Both layouts on the frozen RTL. E50 and E53 predate `3b9d213`, so the
-  slice is rebuilt from it (from S56 on), after which the top must be
-  built on the new slice's views and both levels judged by sign-off
-  again. The items below are those of E50 and E53.
+- Both layouts on the frozen RTL. E50 and E53 predate `3b9d213`. The
+  slice is rebuilt from it (E56), with setup at SS 75 ps worse than E50
+  on the same path and 37 hold misses at FF, 17 of them on `fill_data`
+  inputs, where the ECO stage's hold repair places no buffer although
+  setup leaves room. The top must still be built on E56's views, and
+  both levels judged by sign-off again. The items below are those of E50
+  and E53.
 - Revision B (ECO 1 in the slices, ECO 2 at the top, at both levels) is
   not begun.
 - Slice timing. Sign-off reads -120.2 ps of setup at SS on E50 (X51, X50),
