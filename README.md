@@ -28,9 +28,11 @@ change, unless it names run E56. The slice has been rebuilt from
 `3b9d213` to its GDS and views (E56, `runs/reset_mends.rst`, picture
 `runs/route_slice_e56.png`): 37 router violations, setup -196.1 ps at SS
 and hold -12.9 ps at FF on the flow's extraction. Sign-off has not judged
-it, and the top's layout on it is still to run. On the earlier RTL, the slice's layout E50 (its ECO stage's route) has had a whole sign-off run,
-X51, in which every group passed but routing, DRC and LVS at its SRAM
-cluster, slack and slew. The top is now built on E50's routed views with
+it, and the top's layout on it is still to run.
+
+On the earlier RTL, the slice's layout E50 (its ECO stage's route) has
+had a whole sign-off run, X51, in which every group passed but routing,
+DRC and LVS at its SRAM cluster, slack and slew. The top is built on E50's routed views with
 a fixed buffer at both ends of every link between slices (`1264c1e`),
 which took the global route's overflow from 33,930 (R46) to 1,711 (R53)
 and the links off the worst paths. Its detailed route and the ECO
@@ -40,8 +42,8 @@ but DRC). The top's setup, output setup, shift-mode hold, slew, port
 skew and IR drop stay open, and its DRC has never been judged. Each open
 item has its cause in `signoff/pending`. The design is **not signed
 off**. The record of the latest runs is `runs/reset_mends.rst`, and of
-those before `runs/link_buffers.rst`, `runs/links_and_whole_runs.rst`, `runs/texel_columns.rst`,
-`runs/shared_nets.rst`, `runs/slice_and_top.rst`, `runs/paired_pins.rst`,
+those before `runs/link_buffers.rst`, `runs/links_and_whole_runs.rst`,
+`runs/texel_columns.rst`, `runs/shared_nets.rst`, `runs/slice_and_top.rst`, `runs/paired_pins.rst`,
 `runs/routed_slice.rst` and `runs/tall_slice.rst`.
 
 ## Targets and results
@@ -53,8 +55,8 @@ Timing figures are estimates: the SRAMs have a typical view only, which
 sign-off and the flow derate by 10 %, and the top's figures rest on the
 slice's abstract and timing views. None of the worst paths named below
 starts or ends at an SRAM; how many of the other failing endpoints do was
-not counted. CI (`.ci/run`, with an empty HOME) passed on commit `e224c36` in 17.6
-minutes and on `c6e7317` in 17.8 minutes (1,054 s and 1,069 s, against the
+not counted. CI (`.ci/run`, with an empty HOME) passed on commit
+`e224c36` in 17.6 minutes and on `c6e7317` in 17.8 minutes (1,054 s and 1,069 s, against the
 aim of 20 minutes), each beside a slice flow run of 8 threads; the commits
 after `c6e7317` change only this README, the run table and record and the
 E56 picture.
