@@ -4,7 +4,8 @@ Reset mends taken into the slice
 
 This record gives the two reset mends of the RTL, the bench cases that
 failed before them, and the slice rebuilt from the mended RTL (runs from
-S56 on). Run names are those of the run table.
+S56 on). Run names are those of the run table, and report lines of these
+runs are in ``runs/route_d56_e56.txt``.
 
 1 The mends
 ===========
