@@ -55,11 +55,11 @@ Timing figures are estimates: the SRAMs have a typical view only, which
 sign-off and the flow derate by 10 %, and the top's figures rest on the
 slice's abstract and timing views. None of the worst paths named below
 starts or ends at an SRAM; how many of the other failing endpoints do was
-not counted. CI (`.ci/run`, with an empty HOME) passed on commit
-`e224c36` in 17.6 minutes and on `c6e7317` in 17.8 minutes (1,054 s and 1,069 s, against the
-aim of 20 minutes), each beside a slice flow run of 8 threads; the commits
-after `c6e7317` change only this README, the run table and record and the
-E56 picture.
+not counted. CI (`.ci/run`, with an empty HOME, from a clean clone)
+passed on commit `0ab3e64` in 18.2 minutes (1,093 s, against the aim of
+20 minutes), and before on `e224c36` and `c6e7317` (1,054 s and 1,069 s),
+each time beside other runs; the commits after `0ab3e64` add only the
+report excerpts `runs/route_d56_e56.txt` and this line.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
