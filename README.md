@@ -49,7 +49,7 @@ those before `runs/link_buffers.rst`, `runs/links_and_whole_runs.rst`,
 ## Targets and results
 
 The table compares the targets of the requirements with what has been measured
-so far. Function figures come from CI on commit `c6e7317` (RTL `3b9d213`),
+so far. Function figures come from CI on commit `0ab3e64` (RTL `3b9d213`),
 layout figures from the runs named, whose commits the run table gives.
 Timing figures are estimates: the SRAMs have a typical view only, which
 sign-off and the flow derate by 10 %, and the top's figures rest on the
