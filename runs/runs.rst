@@ -209,6 +209,15 @@ G57    dfu_top     global place  -231.4       -22.3      n/a     n/a       n/a  
 P57    dfu_top     placement     -13.2        -0.09      n/a     n/a       n/a      3,191       ``3b9d213``
 C57    dfu_top     clock tree    -192.5       -58.1      -364.4  n/a       n/a      3,546       ``3b9d213``
 R57    dfu_top     global route  -254.6       -61.6      -347.8  1,744     n/a      3,546       ``3b9d213``
+F58    dfu_top     floorplan     +16.5        0.0        n/a     n/a       n/a      2,730       ``3b9d213``
+G58    dfu_top     global place  -349.6       -49.1      n/a     n/a       n/a      2,730       ``3b9d213``
+P58    dfu_top     placement     -71.0        -0.48      n/a     n/a       n/a      3,204       ``3b9d213``
+C58    dfu_top     clock tree    -182.0       -36.3      -281.5  n/a       n/a      3,713       ``3b9d213``
+R58    dfu_top     global route  -223.4       -39.9      -254.4  1,745     n/a      3,713       ``3b9d213``
+D58    dfu_top     detail route  -172.2       -21.8      -105.7  1,745     0        3,713       ``3b9d213``
+K58    dfu_top     ECO repair    n/a          n/a        +5.0    n/a       n/a      n/a         ``3b9d213``
+K58    dfu_top     ECO route     -263.9       -46.3      +2.7    n/a       0        3,760       ``3b9d213``
+E58    dfu_top     final         -276.4       -80.0      -232.7  1,745     0        3,760       ``3b9d213``
 =====  ==========  ============  ===========  =========  ======  ========  =======  ==========  =====================
 
 Hold is the worse of the slow and fast corners, and it was analysed only
@@ -355,8 +364,14 @@ S56 to K56 build the slice from the RTL of ``3b9d213`` through make with
 K56 and E56; D56's figures are the ECO stage's extraction of its database, one
 corner a session. F57 to R57 are a probe of the top on C56's clock-tree
 views in a folder of its own (``7db8d51``, 4 threads), whose views were
-written there by the committed views script. These runs are recorded in
-the run record "Reset mends taken into the slice".
+written there by the committed views script. F58 to E58 build the top
+of ``3b9d213`` on E56's routed views through make (``make views-top``) in
+the working build with 8 threads and the flow of ``e53e24b``; D58's
+figures are the ECO stage's extraction of its database, one corner a
+session, and K58's repair session holds the fast corner alone. These runs
+and the sign-off runs X58 (the slice, whole), X59 and X60 (the top,
+every group but drc) and X61 (the top's LVS alone) are recorded in the
+run record "Reset mends taken into both levels".
 
 2 Records
 =========
