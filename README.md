@@ -9,13 +9,13 @@ fill staging memories, the AXI4-Lite configuration port and a two-stage texel
 bus pipeline. The design is built in ASAP7 at 940 ps (1.064 GHz) at the slow
 corner.
 
-![Routed top](runs/route_top_e53.png)
+![Routed top](runs/route_top_e58.png)
 
-The picture is the routed top of run E53 (run table in `runs/`): four
+The picture is the routed top of run E58 (run table in `runs/`): four
 slices around the spine and channel, the north band with the staging
 macros, the texel bus in two columns over the outer part of each column
 of slices, and the links between slices, which run over the slices'
-inner halves. The routed slice of run E50 is `runs/route_slice_e50.png`,
+inner halves. The routed slice of run E56 is `runs/route_slice_e56.png`,
 standing tall with the SRAM cluster in its north-east corner, and the
 placed slice and top are `runs/place_slice_p13.png` and
 `runs/place_top_p14.png` (runs P13 and P14). The RTL is frozen at commit
@@ -23,43 +23,34 @@ placed slice and top are `runs/place_slice_p13.png` and
 STATUS.INIT_BUSY and the slice's `fill_ready` follow a reset from its
 first cycle.
 
-Every layout figure below comes from the RTL of `0095708`, before that
-change, unless it names run E56. The slice has been rebuilt from
-`3b9d213` to its GDS and views (E56, `runs/reset_mends.rst`, picture
-`runs/route_slice_e56.png`): 37 router violations, setup -196.1 ps at SS
-and hold -12.9 ps at FF on the flow's extraction. Sign-off has not judged
-it, and the top's layout on it is still to run.
-
-On the earlier RTL, the slice's layout E50 (its ECO stage's route) has
-had a whole sign-off run, X51, in which every group passed but routing,
-DRC and LVS at its SRAM cluster, slack and slew. The top is built on E50's routed views with
-a fixed buffer at both ends of every link between slices (`1264c1e`),
-which took the global route's overflow from 33,930 (R46) to 1,711 (R53)
-and the links off the worst paths. Its detailed route and the ECO
-stage's route left no violation (D53, K53), and sign-off passes the
-layout E53 on LVS, routing and the slice's abstract (X52, every group
-but DRC). The top's setup, output setup, shift-mode hold, slew, port
-skew and IR drop stay open, and its DRC has never been judged. Each open
-item has its cause in `signoff/pending`. The design is **not signed
-off**. The record of the latest runs is `runs/reset_mends.rst`, and of
-those before `runs/link_buffers.rst`, `runs/links_and_whole_runs.rst`,
-`runs/texel_columns.rst`, `runs/shared_nets.rst`, `runs/slice_and_top.rst`, `runs/paired_pins.rst`,
+Both levels are built from `3b9d213`: the slice to its GDS and views
+(E56), and the top on E56's routed views (E58). Sign-off has judged the
+slice whole (X58) and every group of the top but DRC (X60). In X58 every
+failing item is on the pending list (verdict OPEN): routing, DRC and LVS
+at the SRAM cluster, setup, output setup, hold and slew. In X60 the top
+fails LVS on a VDD to VSS short that gives no place and that X52 on the
+earlier top did not show, and its setup, output setup, shift-mode hold,
+slew, port skew, IR drop and the slice's level stay open. The top's DRC
+has never been judged. Each open item has its cause in `signoff/pending`.
+The design is **not signed off**. The record of the latest runs is
+`runs/reset_mends.rst`, and of those before `runs/link_buffers.rst`,
+`runs/links_and_whole_runs.rst`, `runs/texel_columns.rst`,
+`runs/shared_nets.rst`, `runs/slice_and_top.rst`, `runs/paired_pins.rst`,
 `runs/routed_slice.rst` and `runs/tall_slice.rst`.
 
 ## Targets and results
 
 The table compares the targets of the requirements with what has been measured
 so far. Function figures come from CI on commit `0ab3e64` (RTL `3b9d213`),
-layout figures from the runs named, whose commits the run table gives.
-Timing figures are estimates: the SRAMs have a typical view only, which
-sign-off and the flow derate by 10 %, and the top's figures rest on the
-slice's abstract and timing views. None of the worst paths named below
-starts or ends at an SRAM; how many of the other failing endpoints do was
-not counted. CI (`.ci/run`, with an empty HOME, from a clean clone)
-passed on commit `0ab3e64` in 18.2 minutes (1,093 s, against the aim of
-20 minutes), and before on `e224c36` and `c6e7317` (1,054 s and 1,069 s),
-each time beside other runs; the commits after `0ab3e64` add only the
-report excerpts `runs/route_d56_e56.txt` and this line.
+layout figures from the runs named, all of the RTL of `3b9d213`, whose
+flow commits the run table gives. Timing figures are estimates: the SRAMs
+have a typical view only, which sign-off and the flow derate by 10 %, and
+the top's figures rest on the slice's abstract and timing views. None of
+the worst paths named below starts or ends at an SRAM; how many of the
+other failing endpoints do was not counted. CI (`.ci/run`, with an empty
+HOME, from a clean clone) passed on commit `0ab3e64` in 18.2 minutes
+(1,093 s, against the aim of 20 minutes), beside other runs, and has not
+yet run on the records of E58, X58 and X60.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -67,23 +58,23 @@ report excerpts `runs/route_d56_e56.txt` and this line.
 | Distinct handles per cycle | >= 4.0 | 4.0 | CI, bench `+test=workload` |
 | Hit latency | <= 9 cycles | 8 cycles | CI, bench `+test=latency` |
 | Bench | all pass | 10 of 10 items; `make bench` 7 of 7 runs with the monitors bound into the RTL | CI |
-| Gate simulation, equivalence, RTL match | all pass | slice: gatesim 14 of 14, equiv 6 of 6, rtl 6 of 6 on E50; top: gatesim 14 of 14, equiv 6 of 6, rtl 6 of 6 on E53 | X51, X52 |
-| Mutants | 85 % of 30, 70 % of 20 in control | top: 29 of 30 and 20 of 20 on `3b9d213`; slice and top draws passed both bars on `0095708`; the one survivor is equivalent (see below) | CI, X51, X52, X30 |
+| Gate simulation, equivalence, RTL match | all pass | slice: gatesim 14 of 14, equiv 6 of 6, rtl 6 of 6 on E56; top: gatesim 14 of 14, equiv 6 of 6, rtl 6 of 6 on E58 | X58, X60 |
+| Mutants | 85 % of 30, 70 % of 20 in control | top: 29 of 30 and 20 of 20 in CI; the slice's and top's draws pass both bars in X58 and X60; the one survivor is equivalent (see below) | CI, X58, X60 |
 | Coverage | 90 % lines and branches | 100 % of 673 lines and 100 % of 328 branches (top, all RTL) | CI |
-| Cells per slice | about 26,000 (signoff size bar 78,000 without buffers and ties) | 83,758 at the floorplan, 100,423 routed, size check 2 of 2 | S17, E50, X51 |
-| Cells at the top | about 14,000 (ceiling 28,000) | 11,147 logic cells at the floorplan and 5,920 link buffers, 28,140 routed, size check 2 of 2 | F53, E53, X52 |
-| Slice outline | 3:2 at 46 % starting utilization | 154.224 x 231.120 um (stood tall), 46.3 %, kept in the final layout | E27, `make targets-slice` 4 of 4 |
-| Top channels | <= 12 um | 11.976 um, spine and channel | F14, floorplan check 38 of 38 |
-| SLVT share per level | <= 28 % | 6.1 % slice, 3.3 % top (final) | E50, E53 |
-| Placed setup slack at SS (estimate) | within about 5 % (-47 ps) | slice +0.0 ps; top -39.3 ps on E50's routed views with the link buffers | P38, P53 |
-| Global route overflow | 0 | slice 445 over the SRAM cluster (304 in R29); top 1,711 with the link buffers (M6 1,565), against 33,930 with the links buffered by placement and 3,440 unbuffered | R38, R53, R46, R40 |
-| Detailed route | 0 violations | slice 57 after the ECO stage's pass 16 (65 in D38), M4 shorts at the SRAM cluster; top 0 after seven passes and 0 after the ECO stage's route | K38, D38, D53, K53 |
-| Setup slack at SS (estimate) | >= 0 | slice -120.2 ps, top -243.4 ps at sign-off; flat -426.1 ps on E38 and E41 (not repeated on E50 and E53) | X51, X52, flat timing check on X42 and X43 |
-| Hold slack (estimate) | >= 0 | slice -5.8 ps (FF); top passes in the functional mode at every corner and misses by 39.3 ps in the shift mode (FF) at sign-off; flat -164.0 ps (SS) and -139.8 ps (FF) on E38 and E41 | X51, X52, flat timing check |
-| Clock arrival, slice flops against top registers (estimate) | within 47 ps | -1.7 to +27.0 ps (slow), +9.3 to +26.4 ps (fast), the south-west slice latest | `make clock-levels` on E27 and E30 |
-| Static IR drop | 3 % shared: slice 1 %, top 2 % | slice 0.75 % (VDD) and 0.55 % (VSS) on E50; top 3.66 % and 4.89 % on E53, now with the slices' 57.2 mW each; added 4.41 % and 5.44 % | X51, X52, `checks/ir_levels.py` on their reports |
-| DRC, LVS | sign-off | slice: 83 DRC markers (77 V1.S.3) and one LVS short, at the router's leftover shorts; top: LVS passes on E53, DRC not judged (354 windows) | X51, X52 |
-| Scan flush, four-state reset | own checks | four-state 12 of 12 on `3b9d213`; scan flush of the slice 16 of 16 on E56 (and E38), of the top 76 of 76 on E41 (38 chains through the slices) | `make checks`, `make scan-flush-slice`, `make scan-flush-top` |
+| Cells per slice | about 26,000 (signoff size bar 78,000 without buffers and ties) | 83,421 at the floorplan, 99,345 routed, size check 2 of 2 | F56, E56, X58 |
+| Cells at the top | about 14,000 (ceiling 28,000) | 11,122 logic cells in synthesis, 28,176 routed with the link buffers, size check 2 of 2 | X60, E58 |
+| Slice outline | 3:2 at 46 % starting utilization | 154.224 x 231.120 um (stood tall), 46.3 %, kept in the final layout | E56, `make targets-slice` 4 of 4 |
+| Top channels | <= 12 um | 11.976 um, spine and channel | E58, `make targets-top` 5 of 5 |
+| SLVT share per level | <= 28 % | 5.8 % slice, 3.4 % top (final) | E56, E58 |
+| Placed setup slack at SS (estimate) | within about 5 % (-47 ps) | slice +0.0 ps; top -71.0 ps on E56's routed views | P56, P58 |
+| Global route overflow | 0 | slice 431 over the SRAM cluster; top 1,745 (M6 1,587) | R56, R58 |
+| Detailed route | 0 violations | slice 37 after the ECO stage's pass 16 (40 in D56), M4 shorts at the SRAM cluster; top 0 after detailed route and after the ECO stage's route | K56, D56, D58, K58 |
+| Setup slack at SS (estimate) | >= 0 | slice -195.2 ps, top -263.9 ps at sign-off; flat -301.8 ps (SS) and -3.4 ps (FF) at lane 1's descriptor gate in the north-west slice | X58, X60, `make flat-timing` |
+| Hold slack (estimate) | >= 0 | slice -14.3 ps (FF); top passes in the functional mode at every corner and misses by 35.8 ps in the shift mode (FF) at sign-off; flat +11.0 ps (SS) and -0.9 ps (FF), at a return slot's scan input in the south-east slice | X58, X60, `make flat-timing` |
+| Clock arrival, slice flops against top registers (estimate) | within 47 ps | +5.1 to +14.9 ps (slow), +14.7 to +19.1 ps (fast), the eastern slices latest | `make clock-levels` on E56 and E58 |
+| Static IR drop | 3 % shared: slice 1 %, top 2 % | slice 0.71 % (VDD) and 0.53 % (VSS); top 3.66 % and 4.88 % with the slices' 57.1 mW each; added 4.37 % and 5.41 % | X58, X60, `make ir-levels` |
+| DRC, LVS | sign-off | slice: 83 DRC markers (77 V1.S.3) and one LVS short, at the router's leftover shorts; top: one LVS short, VDD to VSS, DRC not judged (354 windows) | X58, X60 |
+| Scan flush, four-state reset | own checks | four-state 12 of 12 on `3b9d213`; scan flush of the slice 16 of 16 on E56, of the top 76 of 76 on E58 (38 chains through the slices) | `make checks`, `make scan-flush-slice`, `make scan-flush-top` |
 
 ## Status
 
@@ -91,40 +82,36 @@ Closed: the specification and interface documents, the design review table
 with both reviews and the floorplan changes R17 to R19, both Murphi protocol models
 (`make model`), the complete RTL of both levels, frozen at `3b9d213`, the
 self-checking bench with its seven runs, its monitors and the cases of both
-reviews, coverage and mutants in CI, the
-constraints of both levels in both modes, synthesis, floorplan, placement
-within the 5 % target at both levels (+0.0 ps in P38, -39.3 ps in P53), scan
-and clock trees of both levels, both levels routed and streamed on the
-RTL of `0095708` (E50, E53), the top's detailed route without a violation (D53,
-K53), a whole sign-off run of the slice on E50 (X51, which renewed the
-slice's figures in `runs/signoff.csv`) with its audit groups passing, every
-group of the top but its DRC on E53 (X52), in which LVS, routing and the
-slice's abstract pass, both mutant draws, and the project's own checks,
-which all run (flat timing fails, see below).
+reviews, coverage and mutants in CI, the constraints of both levels in
+both modes, synthesis, floorplan, slice placement within the 5 % target
+(+0.0 ps in P56), scan and clock trees of both levels, both levels routed
+and streamed on the frozen RTL (E56, E58), the top's detailed route
+without a violation (D58, K58), a whole sign-off run of the slice on E56
+(X58, verdict OPEN) with its audit groups passing, every group of the top
+but its DRC on E58 (X60), in which routing, the slice's abstract and the
+audit groups pass, both mutant draws, and the project's own checks, which
+all run (flat timing and the IR drop across the levels fail, see below).
 
 Open:
 
-- Both layouts on the frozen RTL. E50 and E53 predate `3b9d213`. The
-  slice is rebuilt from it (E56), with setup at SS 75 ps worse than E50
-  on the same path and 37 hold misses at FF, 17 of them on `fill_data`
-  inputs, where the ECO stage's hold repair places no buffer although
-  setup leaves room. The top must still be built on E56's views, and
-  both levels judged by sign-off again. The items below are those of E50
-  and E53.
 - Revision B (ECO 1 in the slices, ECO 2 at the top, at both levels) is
   not begun.
-- Slice timing. Sign-off reads -120.2 ps of setup at SS on E50 (X51, X50),
-  from `lane_desc_ready[1]` into the descriptor clock gate's enable
-  first, whose gate is clocked 200 ps before the flops' mean; -14.5 ps of
-  output setup on own outputs, each driven by a `BUFx2`; hold -5.8 ps at
-  FF on 11 return-slot scan inputs; and 22 slew pins (up to 381 ps),
-  against -194.4 ps, -18.6 ps and 291 pins on E38 before the ECO stage. Splitting
-  the gates by location reached -55.8 ps after the tree (C28) but broke
-  the clock slew, and a second split (C31) lost hold and raised overflow;
-  neither was committed.
-- Slice routing. The ECO stage's route ends with 57 violations at pass 16
-  (K38), and sign-off reads 75 routing markers (72 M4 shorts), 15 shorts,
-  83 DRC markers and one LVS short at the SRAM cluster (X51). Most sit on
+- Slice timing. Sign-off reads -195.2 ps of setup at SS on E56 (X58),
+  from `lane_desc_ready[1]` into lane 1's descriptor clock gate enable
+  first, whose gate is clocked about 200 ps before the flops' mean (75 ps
+  worse than E50 on the same path); -37.2 ps of output setup on own
+  outputs, each driven by a `BUFx2`; hold -14.3 ps at FF on 37 endpoints,
+  17 of them fill registers on `fill_data`, whose clock leaves stand about
+  43 ps after the mean arrival and where the ECO stage's hold repair
+  stopped gaining; and 191 slew pins (up to 477 ps) on eight nets of
+  placement and wire buffers with 10 to 58 loads, which the ECO stage's
+  `repair_design` on global-route parasitics left. Splitting the
+  descriptor gates by location reached -55.8 ps after the tree (C28) on
+  the earlier RTL but broke the clock slew, and a second split (C31) lost
+  hold and raised overflow; neither was committed.
+- Slice routing. The ECO stage's route ends with 37 violations at pass 16
+  (K56), and sign-off reads 41 routing markers (39 M4 shorts), 11 shorts,
+  83 DRC markers and one LVS short at the SRAM cluster (X58). Most sit on
   nets that join pins of two SRAMs and must cross the cluster on M4. A
   buffer at each SRAM's pins on every such net (D35) crowded the rows
   below the cluster and left 1,397 violations, so it was taken out
@@ -132,49 +119,52 @@ Open:
 - The slice's link pins. Every own output is driven by a `BUFx2`, and a
   broadcast input loads its link with up to 38 fF of the slice's own wire,
   because its buffer stands up to 142 um inside the slice. The top's link
-  buffers serve both, at the cost of 5,920 cells in the spine and channel.
-- Top timing (X52 on E53). Setup at SS is -243.4 ps from `cfg_rst_n`
-  into the configuration clock gate's enable; then lane inputs into the
-  slices (-194.3 ps, the worst through one of the ECO stage's hold
-  cells), the
-  staging allocation, which `fill_ready` reaches from a southern slice
-  590 ps after its clock pin, and the L2 request registers (635 of 9,941
+  buffers serve both, at the cost of some 5,900 cells in the spine and
+  channel.
+- Top LVS. X60 finds one short, VDD to VSS, with no place given. The GDS
+  holds the database's cells and wires, and E58's database has no VDD
+  supply shape that overlaps or touches a VSS one, nor any slice or
+  staging macro supply pin. The short is taken to lie inside the slice's
+  GDS, which has a VDD to VSS short of its own in X58, but X52 passed on
+  E53, whose slice had one too, and why they differ was not found.
+- Top timing (X60 on E58). Placement reads -71.0 ps at SS (P58), outside
+  the 5 % target, against -39.3 ps on E50's views (P53). Setup at SS is -263.9 ps on `lane_desc_ready`
+  into the slices, whose views carry the slice's own -195.2 ps path, with
+  an 88.6 ps hold cell at the port from the ECO stage; then the staging
+  memories' write data from `l2_fill_data` (-168.7 ps), the L2 request
+  address and the configuration registers behind `cfg_clk` (551 of 9,941
   endpoints). The ECO stage repairs hold at the fast corner alone (the
   configuration clock's latency is wrong in a session with both corners),
-  and its 566 cells cost 63 ps of setup at SS (K53). Output setup is
-  -131.7 ps on the slices' `scan_out`, whose pins stand at the crossing,
-  270 um from the top's scan ports. Hold passes in the functional mode at
-  every corner and misses by 39.3 ps in the shift mode on the AXI4-Lite
-  address into the configuration registers.
-- The top's own scan chains now start and end at their ports on the north
-  edge (`486da14`): on global-route parasitics no top chain is among the
-  worst paths (R55, -146.6 ps against R53's -161.8 ps). E53 was built before that
-  change; E55 is the top with it, routed and repaired to no violation
-  (D55, K55), and has not been judged by sign-off.
-- Top clocks. 16 of 1,206 port registers are more than 47 ps from the
-  mean clock arrival at SS, up to 120 ps at the texel valid registers
-  (X52), which placement puts at the far east of the channel and the
-  east lane strip.
-- Top slew. 492 pins over 320 ps at SS (X52), up to 573 ps: 474 at the
+  so its 468 hold buffers are placed without regard to setup at SS.
+  Output setup is -106.1 ps on the slices' `scan_out`, whose pins stand
+  at the crossing, 270 um from the top's scan ports. Hold passes in the
+  functional mode at every corner and misses by 35.8 ps in the shift
+  mode on the AXI4-Lite address into the configuration registers.
+- Top clocks. 2 of 1,204 port registers are more than 47 ps from the
+  mean clock arrival at every corner, up to 141 ps at SS at
+  `texel_out_valid_reg` (X60), which placement puts at the far east of
+  the channel.
+- Top slew. 505 pins over 320 ps at SS (X60), up to 777 ps: 483 at the
   ends of the M7 texel wires, which cross a slice and are kept from
-  repair (230 stage-2 D pins and 244 `texel_out_data` ports; 3.47 kOhm
-  and 67 fF on the worst bit), 17 link receivers and the stage-2 gate
-  copies' scan enable. The kit's M7 has no legal width between 0.032 and
-  0.16 um, so repeater rows beside the slices are the way for the texel
-  bus.
-- Top IR drop. With each slice's 57.2 mW from X51 the top reads 3.66 % on
-  VDD and 4.89 % on VSS at the slices' centres (limit 2 %), and the levels
-  add to 4.41 % and 5.44 % against 3 %. The top's earlier 1.43 % and
-  1.86 % (X47) counted no slice power, because no slice run had finished.
-  The M8 and M9 mesh and its via stacks down to the slices' M5 straps
-  need more metal over the slices.
+  repair (238 stage-2 D pins and 245 `texel_out_data` ports), 20 link
+  receivers and the stage-2 gate copy's scan enable. The kit's M7 has no
+  legal width between 0.032 and 0.16 um, so repeater rows beside the
+  slices are the way for the texel bus.
+- Top IR drop. With each slice's 57.1 mW from X58 the top reads 3.66 % on
+  VDD and 4.88 % on VSS at the slices' centres (limit 2 %), and the levels
+  add to 4.37 % and 5.41 % against 3 %. The M8 and M9 mesh and its via
+  stacks down to the slices' M5 straps need more metal over the slices.
 - The top's DRC has never been judged. Sign-off checks it in 354 windows;
   X30's deck part, alone on two cores, took two minutes each and 46.3 GB
   with two at once. It needs a session with the machine given to it.
-- Flat timing across the levels (`checks/flat_timing.py`) last ran on E38
-  and E41, where it failed with -426.1 ps at SS at a slice's bank register
-  through the then unbuffered links; it has not run on E50 and E53, nor
-  have the scan flush and the clock arrivals across the levels.
+- Flat timing across the levels (`make flat-timing` on X58's and X60's
+  netlists and parasitics) reads -301.8 ps of setup at SS at lane 1's descriptor
+  gate enable in the north-west slice, 37.9 ps worse than either level
+  alone, and -3.4 ps at FF on the same pin, where both levels alone pass.
+  Hold reads -0.9 ps at FF at a return slot's scan input in the
+  south-east slice and +11.0 ps at SS. The slice's own hold misses on
+  its fill and lane inputs pass there, because the top's paths reach
+  them later than the input budgets allow for.
 - One mutant of the top's draw survives: an inverted input of the admission's
   lane-mapping multiplexer in slice 3, whose select is the tied slice index.
   Slice 3 never selects that input, so the mutant is equivalent. A Yosys
