@@ -41,16 +41,16 @@ The design is **not signed off**. The record of the latest runs is
 ## Targets and results
 
 The table compares the targets of the requirements with what has been measured
-so far. Function figures come from CI on commit `0ab3e64` (RTL `3b9d213`),
+so far. Function figures come from CI on commit `a2bfa98` (RTL `3b9d213`),
 layout figures from the runs named, all of the RTL of `3b9d213`, whose
 flow commits the run table gives. Timing figures are estimates: the SRAMs
 have a typical view only, which sign-off and the flow derate by 10 %, and
 the top's figures rest on the slice's abstract and timing views. None of
 the worst paths named below starts or ends at an SRAM; how many of the
 other failing endpoints do was not counted. CI (`.ci/run`, with an empty
-HOME, from a clean clone) passed on commit `0ab3e64` in 18.2 minutes
-(1,093 s, against the aim of 20 minutes), beside other runs, and has not
-yet run on the records of E58, X58 and X60.
+HOME, from a clean clone) passed on commit `a2bfa98` in 17.4 minutes
+(1,042 s, against the aim of 20 minutes), and before on `0ab3e64` (1,093
+s); the commit after `a2bfa98` changes only this paragraph.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
