@@ -5,6 +5,19 @@
 source [file dirname [file normalize [info script]]]/lib/common.tcl
 source $flow_dir/lib/corners.tcl
 source $flow_dir/$design/back_end.tcl
+source $flow_dir/$design/eco_settings.tcl
+
+# ECO_INPUT names the routed database and its parasitics, and ECO_STAGE
+# the prefix of what the round writes: 5_3 for the first round on the
+# detailed route, 5_4 for a second round on the first round's route.
+set input 5_route
+set stage 5_3
+if {[info exists ::env(ECO_INPUT)]} {
+  set input $::env(ECO_INPUT)
+}
+if {[info exists ::env(ECO_STAGE)]} {
+  set stage $::env(ECO_STAGE)
+}
 
 # ECO_CORNERS names the corners of the repair. A level whose divided
 # clock reads false hold misses with both loaded repairs at the fast
@@ -14,7 +27,7 @@ if {[info exists ::env(ECO_CORNERS)]} {
   set corners $::env(ECO_CORNERS)
 }
 set ::clock_tree_built 1
-load_corners $out/5_route.odb $corners
+load_corners $out/$input.odb $corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -23,14 +36,14 @@ foreach {layer adjustment} $route_adjustments {
 # Parasitics extracted from this database in a session of their own,
 # read before and after the SDC as in extract.tcl
 foreach corner $corners {
-  read_spef -corner $corner $out/5_route.spef
+  read_spef -corner $corner $out/$input.spef
 }
 read_stage_sdc
 foreach corner $corners {
-  read_spef -corner $corner $out/5_route.spef
+  read_spef -corner $corner $out/$input.spef
 }
 
-report_corner_timing $out/reports/5_3_eco_repair_before.txt
+report_corner_timing $out/reports/${stage}_eco_repair_before.txt
 
 # ----------------------------------------------------------------------------
 # Repair log
@@ -50,7 +63,7 @@ proc vt_free {master} {
 }
 
 # Cells added, resized and swapped in threshold voltage against the
-# routed database
+# input database
 proc count_changes {} {
   set counts [dict create added 0 resized 0 swapped 0]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -70,7 +83,7 @@ proc count_changes {} {
 }
 
 # One line per step, limits counted over the loaded corners
-set repair_log [open $out/reports/5_3_eco_repairs.txt w]
+set repair_log [open $out/reports/${stage}_eco_repairs.txt w]
 puts $repair_log [format "%-14s %6s %6s %10s %12s %7s %10s %7s %6s %8s %8s %6s" \
   step slew cap "setup ps" "setup TNS ns" "setup" "hold ps" hold added resized "Vt swap" "s"]
 set step_start [clock seconds]
@@ -156,6 +169,100 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percen
   }
   puts "hold repair stopped at its bound of $hold_buffer_percent % in buffers"
 }
+
+# The repair leaves some endpoints short of hold (RSZ-0064), among them
+# fill registers on fill_data whose setup at the slow corner has over
+# 100 ps to spare (K56). Each such endpoint pin of a cell gets a delay
+# cell of its own beside it, the smallest that brings its hold up to the
+# margin, or else the largest that leaves the slow corner 25 ps of setup
+# slack for the new wires. A pin that no delay cell serves is left and
+# listed. Both corners must be loaded.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set delay_log [open $out/reports/${stage}_eco_delay_cells.txt w]
+puts $delay_log [format "%-60s %9s %9s %9s %9s %s" pin "hold ps" "setup ps" "hold now" "setup now" cell]
+
+proc pin_slack {pin scene min_max} {
+  set ends [find_timing_paths -to $pin -path_delay $min_max -scenes $scene]
+  if {[llength $ends] == 0} {
+    return 1e6
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+if {[sta::find_scene fast] ne "NULL" && [sta::find_scene slow] ne "NULL"} {
+  set short_ends [find_timing_paths -path_delay min -scenes fast -slack_max [expr {$eco_hold_margin * 1.0}] \
+                    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  set pins {}
+  foreach path_end $short_ends {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    lappend pins [get_full_name $pin]
+  }
+  set count 0
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins $name]
+    set hold_before [pin_slack $pin fast min]
+    set setup_before [pin_slack $pin slow max]
+    set setup_floor 25.0
+    if {$hold_before >= $eco_hold_margin || $setup_before < $setup_floor} {
+      puts $delay_log [format "%-60s %9.1f %9.1f %9s %9s %s" $name $hold_before $setup_before - - "none (setup)"]
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set location [$inst getLocation]
+    set x [ord::dbu_to_microns [lindex $location 0]]
+    set y [ord::dbu_to_microns [lindex $location 1]]
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    incr count
+    set buffer [format "eco_delay_%s_%d" $stage $count]
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
+      -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
+    # The tool may number the names it is given, so the cell and net are
+    # found from the pin
+    set new_net [get_full_name [get_nets -of_objects $pin]]
+    set driver [get_pins -of_objects [get_nets $new_net] -filter "direction==output"]
+    set buffer [get_full_name [get_cells -of_objects $driver]]
+    if {$new_net eq $net_name || ![string match eco_delay_* $buffer]} {
+      error "delay cell at $name was not inserted"
+    }
+    set kept ""
+    foreach cell $delay_cells {
+      replace_cell $buffer $cell
+      set hold_now [pin_slack $pin fast min]
+      set setup_now [pin_slack $pin slow max]
+      if {$setup_now < $setup_floor} {
+        break
+      }
+      set kept $cell
+      if {$hold_now >= $eco_hold_margin} {
+        break
+      }
+    }
+    if {$kept eq ""} {
+      # Not even the smallest delay cell leaves the setup: the pin goes
+      # back to its net, and the cell and its net are deleted
+      disconnect_pin $new_net $name
+      disconnect_pin $net_name $buffer/A
+      disconnect_pin $new_net $buffer/Y
+      delete_instance $buffer
+      delete_net $new_net
+      connect_pin $net_name $name
+      set hold_now [pin_slack $pin fast min]
+      set setup_now [pin_slack $pin slow max]
+      set kept "none (removed)"
+    } else {
+      replace_cell $buffer $kept
+      set hold_now [pin_slack $pin fast min]
+      set setup_now [pin_slack $pin slow max]
+    }
+    puts $delay_log [format "%-60s %9.1f %9.1f %9.1f %9.1f %s" $name $hold_before $setup_before \
+                       $hold_now $setup_now $kept]
+  }
+}
+close $delay_log
 log_step hold
 
 # ----------------------------------------------------------------------------
@@ -203,13 +310,13 @@ dict for {name net} $rerouted {
 }
 
 global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations \
-  -congestion_report_file $out/reports/5_3_eco_congestion.rpt
+  -congestion_report_file $out/reports/${stage}_eco_congestion.rpt
 global_connect
 log_step legalized
 close $repair_log
-report_corner_timing $out/reports/5_3_eco_repair_after.txt
-report_cells $out/reports/5_3_1_eco_grt_cells.txt
-save_stage 5_3_1_eco_grt
+report_corner_timing $out/reports/${stage}_eco_repair_after.txt
+report_cells $out/reports/${stage}_1_eco_grt_cells.txt
+save_stage ${stage}_1_eco_grt
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -220,7 +327,7 @@ set by_master [dict create]
 foreach inst $changed {
   dict incr by_master [[$inst getMaster] getName]
 }
-set stream [open $out/reports/5_3_eco_cells.txt w]
+set stream [open $out/reports/${stage}_eco_cells.txt w]
 puts $stream [format "%-28s %s" "repair corners" $corners]
 puts $stream [format "%-28s %d" "cells added" [dict get $changes added]]
 puts $stream [format "%-28s %d" "cells resized" [dict get $changes resized]]

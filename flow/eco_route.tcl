@@ -6,8 +6,13 @@ source [file dirname [file normalize [info script]]]/lib/common.tcl
 source $flow_dir/lib/corners.tcl
 source $flow_dir/$design/back_end.tcl
 
+# ECO_STAGE is the prefix of the round (5_3 or 5_4, see eco.tcl), and
 # ROUTE_INPUT names the database of a second attempt
-set input 5_3_1_eco_grt
+set stage 5_3
+if {[info exists ::env(ECO_STAGE)]} {
+  set stage $::env(ECO_STAGE)
+}
+set input ${stage}_1_eco_grt
 if {[info exists ::env(ROUTE_INPUT)]} {
   set input $::env(ROUTE_INPUT)
 }
@@ -33,13 +38,13 @@ if {[info exists ::env(ROUTE_END_ITERATIONS)]} {
 # and the third session routes all nets from their guides. A third stop
 # is an error.
 set failed [catch {tee -variable route_log [list detailed_route -droute_end_iter $route_end_iterations \
-  -output_drc $out/reports/5_3_eco_drc.rpt -verbose 1]} message]
+  -output_drc $out/reports/${stage}_eco_drc.rpt -verbose 1]} message]
 if {$failed} {
-  if {![string match *DRT-1231* $message] || $input ni {5_3_1_eco_grt 5_3_2_eco_retry}} {
+  if {![string match *DRT-1231* $message] || $input ni [list ${stage}_1_eco_grt ${stage}_2_eco_retry]} {
     error $message
   }
   set block [ord::get_db_block]
-  set stream [open $out/reports/5_3_eco_access_$input.txt w]
+  set stream [open $out/reports/${stage}_eco_access_$input.txt w]
   foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
     set split [string last / $pin]
     set owner [string range $pin 0 [expr {$split - 1}]]
@@ -55,8 +60,8 @@ if {$failed} {
     }
   }
   close $stream
-  if {$input eq "5_3_1_eco_grt"} {
-    save_stage 5_3_2_eco_retry
+  if {$input eq "${stage}_1_eco_grt"} {
+    save_stage ${stage}_2_eco_retry
     exit
   }
   foreach net [$block getNets] {
@@ -64,18 +69,18 @@ if {$failed} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  save_stage 5_3_3_eco_reroute
+  save_stage ${stage}_3_eco_reroute
   exit
 }
 
-set antennas [check_antennas -report_file $out/reports/5_3_eco_antennas.txt]
-save_stage 5_3_eco
+set antennas [check_antennas -report_file $out/reports/${stage}_eco_antennas.txt]
+save_stage ${stage}_eco
 
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
-set stream [open $out/reports/5_3_eco_summary.txt w]
+set stream [open $out/reports/${stage}_eco_summary.txt w]
 puts $stream [format "%-28s %s" "routed from" $input]
 puts $stream [format "%-28s %d" "router violations" [drt::detailed_route_num_drvs]]
 puts $stream [format "%-28s %d" "antenna violations" $antennas]

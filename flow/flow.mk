@@ -63,7 +63,7 @@ global-place-slice: build/dfu_slice/3_1_global_place.odb
 place-slice:        build/dfu_slice/3_place.odb
 cts-slice:          build/dfu_slice/4_cts.odb
 route-slice:        build/dfu_slice/5_route.odb
-eco-slice:          build/dfu_slice/5_3_eco.odb
+eco-slice:          build/dfu_slice/5_4_eco.odb
 final-slice:        build/dfu_slice/6_final.gds
 views-slice:        $(call flow_views,dfu_slice)
 synth-top:          build/dfu_top/1_synth.v
@@ -184,7 +184,7 @@ ECO_CORNERS = slow fast
 build/dfu_top/5_3_eco.stamp build/dfu_top/5_3_eco.odb: ECO_CORNERS = fast
 
 build/%/5_3_eco.stamp: build/%/5_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl \
-    $(FLOW_BACK_END) flow-force
+    flow/%/eco_settings.tcl $(FLOW_BACK_END) flow-force
 	$(call flow_stamp,corners $(ECO_CORNERS))
 
 build/%/5_3_eco.odb: build/%/5_3_eco.stamp
@@ -200,11 +200,37 @@ build/%/5_3_eco.odb: build/%/5_3_eco.stamp
 	for corner in slow fast; do export STAGE=5_3_eco REPORT=5_3_eco_after CORNER=$$corner; \
 	  $(call flow_openroad,$*,5_3_eco_after_$$corner,flow/extract.tcl); done
 
+# A second round of the ECO stage on the first round's route, with its
+# extraction: the same repairs on the routed wires of the nets that the
+# first round changed, delay cells at the endpoints that hold repair
+# leaves, strong drivers on nets over the slew limit and buffers at
+# failing clock gate enables on the routed wires (flow/eco_routed.tcl), and
+# the wires of the nets that the first route left on a supply taken out
+# (flow/eco_supply.tcl) before its detailed route
+build/%/5_4_eco.stamp: build/%/5_3_eco.odb flow/eco.tcl flow/eco_routed.tcl flow/eco_supply.tcl flow/eco_route.tcl \
+    flow/extract.tcl flow/%/eco_settings.tcl $(FLOW_BACK_END) flow-force
+	$(call flow_stamp,corners $(ECO_CORNERS))
+
+build/%/5_4_eco.odb: build/%/5_4_eco.stamp
+	export ECO_CORNERS="$(ECO_CORNERS)" ECO_INPUT=5_3_eco ECO_STAGE=5_4; \
+	  $(call flow_openroad,$*,5_4_1_eco_grt,flow/eco.tcl)
+	export ECO_STAGE=5_4 ECO_INPUT=5_3_eco; $(call flow_openroad,$*,5_4_1_eco_routed,flow/eco_routed.tcl)
+	export ECO_STAGE=5_4 ECO_SHORTS=build/$*/reports/5_3_eco_drc.rpt; \
+	  $(call flow_openroad,$*,5_4_1_eco_supply,flow/eco_supply.tcl)
+	rm -f build/$*/5_4_2_eco_retry.odb build/$*/5_4_3_eco_reroute.odb
+	export ECO_STAGE=5_4; $(call flow_openroad,$*,5_4_eco,flow/eco_route.tcl)
+	if [ -f build/$*/5_4_2_eco_retry.odb ]; then export ECO_STAGE=5_4 ROUTE_INPUT=5_4_2_eco_retry; \
+	  $(call flow_openroad,$*,5_4_eco_retry,flow/eco_route.tcl); fi
+	if [ -f build/$*/5_4_3_eco_reroute.odb ]; then export ECO_STAGE=5_4 ROUTE_INPUT=5_4_3_eco_reroute; \
+	  $(call flow_openroad,$*,5_4_eco_reroute,flow/eco_route.tcl); fi
+	for corner in slow fast; do export STAGE=5_4_eco REPORT=5_4_eco_after CORNER=$$corner; \
+	  $(call flow_openroad,$*,5_4_eco_after_$$corner,flow/extract.tcl); done
+
 # The final stage fills and streams the ECO stage's database. In the
 # slice it took setup at SS from -206.9 to -120.2 ps and hold at FF from
 # -18.6 to -5.8 ps on the flow's extraction, with 57 router violations
 # left against 65 (K38 against E38)
-FINAL_INPUT_dfu_slice = 5_3_eco
+FINAL_INPUT_dfu_slice = 5_4_eco
 FINAL_INPUT_dfu_top   = 5_3_eco
 
 build/%/6_final.stamp: build/%/5_route.odb flow/final.tcl flow/stream.py flow/lib/clock_tree.tcl \

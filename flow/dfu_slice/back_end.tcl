@@ -47,10 +47,6 @@ set hold_repair_iterations 0
 set route_end_iterations     16
 set eco_route_end_iterations 16
 
-# The ECO stage's reroute took hold at FF from +5.0 to -5.8 ps on 11
-# return-slot scan inputs (K38, X51), so its hold repair keeps 12 ps
-set eco_hold_margin 12
-
 # Each congestion iteration of the slice took 45 s at first and 150 s by
 # the tenth. Most of the overflow lies over the SRAM cluster, where M2 and
 # M4 have no capacity, and more iterations cannot move it.

@@ -43,7 +43,6 @@ set route_adjustments {
 set hold_repair_iterations      0
 set route_end_iterations        16
 set eco_route_end_iterations    64
-set eco_hold_margin             5
 set route_congestion_iterations 10
 
 # ----------------------------------------------------------------------------
