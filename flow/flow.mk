@@ -302,11 +302,11 @@ build/dfu_slice/cts_views/dfu_slice.lef: build/dfu_slice/dfu_slice_floorplan.lef
 
 # Stage outputs are kept when a later stage fails
 .PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/3_1_global_place.odb \
-           build/%/3_place.odb build/%/4_cts.odb build/%/5_1_grt.odb build/%/5_route.odb build/%/5_3_eco.odb \
+           build/%/3_place.odb build/%/4_cts.odb build/%/5_1_grt.odb build/%/5_route.odb build/%/5_3_eco.odb build/%/5_4_eco.odb \
            build/%/6_final.odb build/%/6_final.gds build/%/6_final.v build/%/6_final.spef \
            build/%/1_synth.stamp build/%/2_floorplan.stamp build/%/3_1_global_place.stamp \
            build/%/3_place.stamp build/%/4_cts.stamp build/%/5_1_grt.stamp build/%/5_route.stamp \
-           build/%/5_3_eco.stamp build/%/6_final.stamp
+           build/%/5_3_eco.stamp build/%/5_4_eco.stamp build/%/6_final.stamp
 
 # Pictures of the placed and routed levels (offscreen, no display needed)
 images: build/dfu_slice/place.png build/dfu_top/place.png

@@ -218,6 +218,10 @@ D58    dfu_top     detail route  -172.2       -21.8      -105.7  1,745     0    
 K58    dfu_top     ECO repair    n/a          n/a        +5.0    n/a       n/a      n/a         ``3b9d213``
 K58    dfu_top     ECO route     -263.9       -46.3      +2.7    n/a       0        3,760       ``3b9d213``
 E58    dfu_top     final         -276.4       -80.0      -232.7  1,745     0        3,760       ``3b9d213``
+K62    dfu_slice   ECO repair    -142.1       -126.9     -2.7    n/a       n/a      n/a         ``3b9d213``
+K62    dfu_slice   ECO route     -195.0       -143.1     -6.6    n/a       38       n/a         ``3b9d213``
+K63    dfu_slice   ECO repair    -132.3       -113.4     -2.0    n/a       n/a      n/a         ``3b9d213``
+K63    dfu_slice   ECO route     -193.3       -113.1     +1.4    n/a       39       n/a         ``3b9d213``
 =====  ==========  ============  ===========  =========  ======  ========  =======  ==========  =====================
 
 Hold is the worse of the slow and fast corners, and it was analysed only
@@ -372,6 +376,15 @@ session, and K58's repair session holds the fast corner alone. These runs
 and the sign-off runs X58 (the slice, whole), X59 and X60 (the top,
 every group but drc) and X61 (the top's LVS alone) are recorded in the
 run record "Reset mends taken into both levels".
+K62 and K63 are the two rounds of the ECO stage of ``9e7c56f`` on D56's
+routed database, through make (``make build/dfu_slice/5_4_eco.odb``)
+with 8 threads; the first round's stamps of C56 to D56 were renewed by
+hand, since the only change to their inputs was the ECO stage's hold
+margin, which moved out of ``back_end.tcl`` and which those stages do not
+read. The repair rows give the repair sessions' own figures, on
+parasitics estimated for the nets they changed, and the route rows the
+flow's extraction, one corner a session. These runs are recorded in the
+run record "Two ECO rounds on the slice, and the supply short".
 
 2 Records
 =========

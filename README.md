@@ -32,8 +32,20 @@ fails LVS on a VDD to VSS short that gives no place and that X52 on the
 earlier top did not show, and its setup, output setup, shift-mode hold,
 slew, port skew, IR drop and the slice's level stay open. The top's DRC
 has never been judged. Each open item has its cause in `signoff/pending`.
-The design is **not signed off**. The record of the latest runs is
-`runs/reset_mends.rst`, and of those before `runs/link_buffers.rst`,
+The design is **not signed off**.
+
+Since then the slice's ECO stage runs in two rounds (commit `9e7c56f`):
+hold repair with 5 ps of margin again and delay cells where it stops,
+then a second round on the first round's route with strong drivers on
+the nets over the slew limit, buffers at failing clock gate enables and
+the wires of the nets left on a supply taken out. On D56 (runs K62 and
+K63, flow extraction) hold passes at both corners (+8.6 ps SS, +1.4 ps
+FF) and setup TNS falls from -143.1 to -113.1 ns, but the worst setup
+path stays at -193.3 ps and the net that joins VDD and VSS at the SRAM
+cluster stays. K63's database has not been judged by sign-off, and the
+top has not been built on it, so the figures below are still those of
+E56, E58, X58 and X60. The record of the latest runs is
+`runs/eco_rounds.rst`, and of those before `runs/reset_mends.rst`, `runs/link_buffers.rst`,
 `runs/links_and_whole_runs.rst`, `runs/texel_columns.rst`,
 `runs/shared_nets.rst`, `runs/slice_and_top.rst`, `runs/paired_pins.rst`,
 `runs/routed_slice.rst` and `runs/tall_slice.rst`.
@@ -48,9 +60,11 @@ have a typical view only, which sign-off and the flow derate by 10 %, and
 the top's figures rest on the slice's abstract and timing views. None of
 the worst paths named below starts or ends at an SRAM; how many of the
 other failing endpoints do was not counted. CI (`.ci/run`, with an empty
-HOME, from a clean clone) passed on commit `a2bfa98` in 17.4 minutes
-(1,042 s, against the aim of 20 minutes), and before on `0ab3e64` (1,093
-s); the commit after `a2bfa98` changes only this paragraph.
+HOME, from a clean clone) passed on commit `9e7c56f` in 22.7 minutes
+(1,361 s, against the aim of 20 minutes, with the slice's ECO route on
+8 threads beside it), and before on `a2bfa98` (1,042 s); the commits
+after `9e7c56f` change records, the pending list, this file and the
+flow's list of kept files (`.PRECIOUS`), which CI does not reach.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -121,12 +135,14 @@ Open:
   because its buffer stands up to 142 um inside the slice. The top's link
   buffers serve both, at the cost of some 5,900 cells in the spine and
   channel.
-- Top LVS. X60 finds one short, VDD to VSS, with no place given. The GDS
-  holds the database's cells and wires, and E58's database has no VDD
-  supply shape that overlaps or touches a VSS one, nor any slice or
-  staging macro supply pin. The short is taken to lie inside the slice's
-  GDS, which has a VDD to VSS short of its own in X58, but X52 passed on
-  E53, whose slice had one too, and why they differ was not found.
+- Top LVS. X60 finds one short, VDD to VSS, with no place given. A trace
+  of E56's GDS by its metal and vias finds the slice's VDD and VSS one
+  net, joined by `net14666`, which the router leaves on M4 along a VDD
+  and a VSS pin of the way 1 data SRAM where it crosses the SRAM
+  cluster (`runs/eco_rounds.rst`). K63 leaves the same net there. The
+  slice routes on M2 to M5 and the SRAMs block M1 to M4, so such nets
+  need guides round the cluster or the SRAMs' pins faced to each other.
+  Why X52 passed on E53 was not checked.
 - Top timing (X60 on E58). Placement reads -71.0 ps at SS (P58), outside
   the 5 % target, against -39.3 ps on E50's views (P53). Setup at SS is -263.9 ps on `lane_desc_ready`
   into the slices, whose views carry the slice's own -195.2 ps path, with
@@ -192,7 +208,7 @@ generated file and is never committed.
 | `make layout` | Both levels through clock tree, routing and GDS, with the slice's hand-off views |
 | `make route-top SLICE_VIEWS=build/dfu_slice/cts_views` | The top on the slice's clock-tree views, while the slice is routed |
 | `make route-slice ROUTE_END_ITERATIONS=16` | The slice's detailed route cut at pass 16, as in runs D17, D27 and D29 |
-| `make eco-slice`, `make eco-top` | The ECO stage on a routed level: slew, setup and hold repair and a detailed route; the final stage of each level streams its database (`FINAL_INPUT_*` in `flow/flow.mk`) |
+| `make eco-slice`, `make eco-top` | The ECO stage on a routed level: slew, setup and hold repair and a detailed route, in two rounds on the slice (stages 5_3 and 5_4); the final stage of each level streams its database (`FINAL_INPUT_*` in `flow/flow.mk`) |
 | `make signoff` | Both levels to GDS, a whole `signoff run` of the slice and then of the top, and `make checks`; its steps have run one by one (runs E10 to X11), not yet as this one command |
 | `make checks`, `make checks-fails` | The project's own checks (four-state reset, scan flush, level targets, slice index tie, flat timing, clock and IR drop across the levels), and each check on its bad input |
 
