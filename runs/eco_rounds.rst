@@ -4,11 +4,10 @@ Two ECO rounds on the slice, and the supply short
 
 This record gives the cause of the top's VDD to VSS short in X60, and
 the slice's ECO stage run again on D56 in two rounds (K62 and K63) with
-the flow of ``9e7c56f``. Run names are those of the run table. The
-slice of K63 had not yet been streamed, nor judged by sign-off, when
-this record was written, and the top was not built on it; the sign-off
-figures of both levels are still those of X58 and X60 (record "Reset
-mends taken into both levels").
+the flow of ``9e7c56f``, and its final stage E63. Run names are those of
+the run table. E63 has not been judged by sign-off, and the top was not
+built on it; the sign-off figures of both levels are still those of X58
+and X60 (record "Reset mends taken into both levels").
 
 1 The top's VDD to VSS short
 ============================
@@ -119,12 +118,17 @@ those nets moved round the cluster or onto a layer above the SRAMs'
 obstructions, or the sampler data SRAM's pins faced to the way 1 data
 SRAM's.
 
-4 Not done
-==========
+4 E63, and what was not run
+===========================
 
-Not run: the final stage and views of K63 (E63 was being streamed when
-this record was written), sign-off of the slice on it, the top on its
-views, sign-off of the top, and the project's checks across the levels.
-The slew count after K63's route was not read. The sign-off figures of
-both levels therefore stand as in X58 and X60; K63 is judged above on
-the flow's own extraction only.
+E63 streams K63 (``make views-slice``, 8 threads): 99,788 cells,
+13,636 um2 of cells, utilization 51.7 %, with its views. The same trace
+of E63's GDS reads a VDD and a VSS point of the M5 straps as one net, as
+in E56. The routed picture is ``runs/route_slice_e63.png``, and the
+report lines of K62, K63 and E63 are in ``runs/route_k62_k63.txt``.
+
+Not run: sign-off of the slice on E63, the top on its views, sign-off of
+the top, and the project's checks across the levels. The slew count
+after K63's route was not read. The sign-off figures of both levels
+therefore stand as in X58 and X60; K63 is judged above on the flow's own
+extraction only.

@@ -222,6 +222,7 @@ K62    dfu_slice   ECO repair    -142.1       -126.9     -2.7    n/a       n/a  
 K62    dfu_slice   ECO route     -195.0       -143.1     -6.6    n/a       38       n/a         ``3b9d213``
 K63    dfu_slice   ECO repair    -132.3       -113.4     -2.0    n/a       n/a      n/a         ``3b9d213``
 K63    dfu_slice   ECO route     -193.3       -113.1     +1.4    n/a       39       n/a         ``3b9d213``
+E63    dfu_slice   final         n/a          n/a        n/a     n/a       39       13,636      ``3b9d213``
 =====  ==========  ============  ===========  =========  ======  ========  =======  ==========  =====================
 
 Hold is the worse of the slow and fast corners, and it was analysed only
@@ -378,7 +379,8 @@ every group but drc) and X61 (the top's LVS alone) are recorded in the
 run record "Reset mends taken into both levels".
 K62 and K63 are the two rounds of the ECO stage of ``9e7c56f`` on D56's
 routed database, through make (``make build/dfu_slice/5_4_eco.odb``)
-with 8 threads; the first round's stamps of C56 to D56 were renewed by
+with 8 threads, and E63 streams K63 (``make views-slice``), whose timing
+was not read; the first round's stamps of C56 to D56 were renewed by
 hand, since the only change to their inputs was the ECO stage's hold
 margin, which moved out of ``back_end.tcl`` and which those stages do not
 read. The repair rows give the repair sessions' own figures, on

@@ -42,8 +42,9 @@ the wires of the nets left on a supply taken out. On D56 (runs K62 and
 K63, flow extraction) hold passes at both corners (+8.6 ps SS, +1.4 ps
 FF) and setup TNS falls from -143.1 to -113.1 ns, but the worst setup
 path stays at -193.3 ps and the net that joins VDD and VSS at the SRAM
-cluster stays. K63's database has not been judged by sign-off, and the
-top has not been built on it, so the figures below are still those of
+cluster stays. E63 streams K63 (picture `runs/route_slice_e63.png`,
+report lines `runs/route_k62_k63.txt`); it has not been judged by
+sign-off, and the top has not been built on it, so the figures below are still those of
 E56, E58, X58 and X60. The record of the latest runs is
 `runs/eco_rounds.rst`, and of those before `runs/reset_mends.rst`, `runs/link_buffers.rst`,
 `runs/links_and_whole_runs.rst`, `runs/texel_columns.rst`,
@@ -139,7 +140,8 @@ Open:
   of E56's GDS by its metal and vias finds the slice's VDD and VSS one
   net, joined by `net14666`, which the router leaves on M4 along a VDD
   and a VSS pin of the way 1 data SRAM where it crosses the SRAM
-  cluster (`runs/eco_rounds.rst`). K63 leaves the same net there. The
+  cluster (`runs/eco_rounds.rst`). K63 leaves the same net there, and the
+same trace of E63's GDS finds VDD and VSS joined again. The
   slice routes on M2 to M5 and the SRAMs block M1 to M4, so such nets
   need guides round the cluster or the SRAMs' pins faced to each other.
   Why X52 passed on E53 was not checked.
