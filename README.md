@@ -61,11 +61,10 @@ have a typical view only, which sign-off and the flow derate by 10 %, and
 the top's figures rest on the slice's abstract and timing views. None of
 the worst paths named below starts or ends at an SRAM; how many of the
 other failing endpoints do was not counted. CI (`.ci/run`, with an empty
-HOME, from a clean clone) passed on commit `9e7c56f` in 22.7 minutes
-(1,361 s, against the aim of 20 minutes, with the slice's ECO route on
-8 threads beside it), and before on `a2bfa98` (1,042 s); the commits
-after `9e7c56f` change records, the pending list, this file and the
-flow's list of kept files (`.PRECIOUS`), which CI does not reach.
+HOME, from a clean clone) passed on commit `b3ccce7` in 15.9 minutes
+(956 s, against the aim of 20 minutes), and before on `9e7c56f` (1,361 s,
+with the slice's ECO route on 8 threads beside it); the commits after
+`b3ccce7` change only records, pictures and this file.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
