@@ -63,7 +63,7 @@ global-place-slice: build/dfu_slice/3_1_global_place.odb
 place-slice:        build/dfu_slice/3_place.odb
 cts-slice:          build/dfu_slice/4_cts.odb
 route-slice:        build/dfu_slice/5_route.odb
-eco-slice:          build/dfu_slice/5_4_eco.odb
+eco-slice:          build/dfu_slice/5_5_eco.odb
 final-slice:        build/dfu_slice/6_final.gds
 views-slice:        $(call flow_views,dfu_slice)
 synth-top:          build/dfu_top/1_synth.v
@@ -226,11 +226,31 @@ build/%/5_4_eco.odb: build/%/5_4_eco.stamp
 	for corner in slow fast; do export STAGE=5_4_eco REPORT=5_4_eco_after CORNER=$$corner; \
 	  $(call flow_openroad,$*,5_4_eco_after_$$corner,flow/extract.tcl); done
 
+# A third round on the second round's route and its extraction: setup
+# repairs judged on the routed wires (flow/eco_paths.tcl), and guides round
+# the SRAM cluster for the nets whose global route crosses an SRAM
+# (flow/eco_guides.tcl), before its detailed route
+build/%/5_5_eco.stamp: build/%/5_4_eco.odb flow/eco_paths.tcl flow/eco_guides.tcl flow/eco_route.tcl \
+    flow/extract.tcl flow/%/eco_settings.tcl $(FLOW_BACK_END) flow-force
+	$(call flow_stamp,corners $(ECO_CORNERS))
+
+build/%/5_5_eco.odb: build/%/5_5_eco.stamp
+	export ECO_STAGE=5_5 ECO_INPUT=5_4_eco; $(call flow_openroad,$*,5_5_1_eco_paths,flow/eco_paths.tcl)
+	export ECO_STAGE=5_5; $(call flow_openroad,$*,5_5_1_eco_guides,flow/eco_guides.tcl)
+	rm -f build/$*/5_5_2_eco_retry.odb build/$*/5_5_3_eco_reroute.odb
+	export ECO_STAGE=5_5; $(call flow_openroad,$*,5_5_eco,flow/eco_route.tcl)
+	if [ -f build/$*/5_5_2_eco_retry.odb ]; then export ECO_STAGE=5_5 ROUTE_INPUT=5_5_2_eco_retry; \
+	  $(call flow_openroad,$*,5_5_eco_retry,flow/eco_route.tcl); fi
+	if [ -f build/$*/5_5_3_eco_reroute.odb ]; then export ECO_STAGE=5_5 ROUTE_INPUT=5_5_3_eco_reroute; \
+	  $(call flow_openroad,$*,5_5_eco_reroute,flow/eco_route.tcl); fi
+	for corner in slow fast; do export STAGE=5_5_eco REPORT=5_5_eco_after CORNER=$$corner; \
+	  $(call flow_openroad,$*,5_5_eco_after_$$corner,flow/extract.tcl); done
+
 # The final stage fills and streams the ECO stage's database. In the
 # slice it took setup at SS from -206.9 to -120.2 ps and hold at FF from
 # -18.6 to -5.8 ps on the flow's extraction, with 57 router violations
 # left against 65 (K38 against E38)
-FINAL_INPUT_dfu_slice = 5_4_eco
+FINAL_INPUT_dfu_slice = 5_5_eco
 FINAL_INPUT_dfu_top   = 5_3_eco
 
 build/%/6_final.stamp: build/%/5_route.odb flow/final.tcl flow/stream.py flow/lib/clock_tree.tcl \
@@ -246,6 +266,13 @@ build/%/6_final.odb build/%/6_final.gds build/%/6_final.v build/%/6_final.spef: 
 # The top is timed, repaired and streamed with the routed slice
 build/dfu_top/4_cts.stamp: $(SLICE_VIEWS)/dfu_slice_slow.lib $(SLICE_VIEWS)/dfu_slice_fast.lib \
     $(SLICE_VIEWS)/dfu_slice_typical.lib $(SLICE_VIEWS)/dfu_slice_slow_flops.txt
+
+# At the top, port registers far from the mean clock arrival move to
+# leaves nearer it once the tree is built
+build/dfu_top/4_cts.stamp: flow/dfu_top/port_registers.tcl
+build/dfu_top/4_cts.odb: build/dfu_top/4_cts.stamp
+	$(call flow_openroad,dfu_top,4_cts,flow/clock.tcl)
+	$(call flow_openroad,dfu_top,4_cts_ports,flow/dfu_top/port_registers.tcl)
 
 # The slow view's session also writes the mean clock arrival at the flops
 $(SLICE_VIEWS)/dfu_slice_slow_flops.txt: $(SLICE_VIEWS)/dfu_slice_slow.lib ;
@@ -302,11 +329,11 @@ build/dfu_slice/cts_views/dfu_slice.lef: build/dfu_slice/dfu_slice_floorplan.lef
 
 # Stage outputs are kept when a later stage fails
 .PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/3_1_global_place.odb \
-           build/%/3_place.odb build/%/4_cts.odb build/%/5_1_grt.odb build/%/5_route.odb build/%/5_3_eco.odb build/%/5_4_eco.odb \
+           build/%/3_place.odb build/%/4_cts.odb build/%/5_1_grt.odb build/%/5_route.odb build/%/5_3_eco.odb build/%/5_4_eco.odb build/%/5_5_eco.odb \
            build/%/6_final.odb build/%/6_final.gds build/%/6_final.v build/%/6_final.spef \
            build/%/1_synth.stamp build/%/2_floorplan.stamp build/%/3_1_global_place.stamp \
            build/%/3_place.stamp build/%/4_cts.stamp build/%/5_1_grt.stamp build/%/5_route.stamp \
-           build/%/5_3_eco.stamp build/%/5_4_eco.stamp build/%/6_final.stamp
+           build/%/5_3_eco.stamp build/%/5_4_eco.stamp build/%/5_5_eco.stamp build/%/6_final.stamp
 
 # Pictures of the placed and routed levels (offscreen, no display needed)
 images: build/dfu_slice/place.png build/dfu_top/place.png
