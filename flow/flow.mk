@@ -267,13 +267,6 @@ build/%/6_final.odb build/%/6_final.gds build/%/6_final.v build/%/6_final.spef: 
 build/dfu_top/4_cts.stamp: $(SLICE_VIEWS)/dfu_slice_slow.lib $(SLICE_VIEWS)/dfu_slice_fast.lib \
     $(SLICE_VIEWS)/dfu_slice_typical.lib $(SLICE_VIEWS)/dfu_slice_slow_flops.txt
 
-# At the top, port registers far from the mean clock arrival move to
-# leaves nearer it once the tree is built
-build/dfu_top/4_cts.stamp: flow/dfu_top/port_registers.tcl
-build/dfu_top/4_cts.odb: build/dfu_top/4_cts.stamp
-	$(call flow_openroad,dfu_top,4_cts,flow/clock.tcl)
-	$(call flow_openroad,dfu_top,4_cts_ports,flow/dfu_top/port_registers.tcl)
-
 # The slow view's session also writes the mean clock arrival at the flops
 $(SLICE_VIEWS)/dfu_slice_slow_flops.txt: $(SLICE_VIEWS)/dfu_slice_slow.lib ;
 build/dfu_top/6_final.stamp: build/dfu_slice/6_final.gds

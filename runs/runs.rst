@@ -223,6 +223,18 @@ K62    dfu_slice   ECO route     -195.0       -143.1     -6.6    n/a       38   
 K63    dfu_slice   ECO repair    -132.3       -113.4     -2.0    n/a       n/a      n/a         ``3b9d213``
 K63    dfu_slice   ECO route     -193.3       -113.1     +1.4    n/a       39       n/a         ``3b9d213``
 E63    dfu_slice   final         n/a          n/a        n/a     n/a       39       13,636      ``3b9d213``
+Q64    dfu_slice   ECO route     -193.3       -113.1     +1.4    n/a       3        n/a         ``3b9d213``
+K64    dfu_slice   ECO repair    -113.3       -13.0      -6.3    n/a       n/a      n/a         ``3b9d213``
+K64    dfu_slice   ECO route     -188.2       -8.8       -6.5    n/a       2        n/a         ``3b9d213``
+E64    dfu_slice   final         -170.6       -7.4       -11.3   n/a       2        13,643      ``3b9d213``
+G65    dfu_top     global place  -300.8       -53.3      n/a     n/a       n/a      2,730       ``3b9d213``
+P65    dfu_top     placement     -76.1        -0.73      n/a     n/a       n/a      3,195       ``3b9d213``
+C65    dfu_top     clock tree    -164.2       -31.2      -260.5  n/a       n/a      3,688       ``3b9d213``
+R65    dfu_top     global route  -140.4       -15.9      -289.4  1,723     n/a      3,688       ``3b9d213``
+D65    dfu_top     detail route  -151.9       -18.5      -85.4   1,723     0        3,688       ``3b9d213``
+K65    dfu_top     ECO repair    n/a          n/a        +5.0    n/a       n/a      n/a         ``3b9d213``
+K65    dfu_top     ECO route     -244.2       -24.9      +4.0    n/a       0        3,783       ``3b9d213``
+E65    dfu_top     final         -225.6       -43.2      -207.9  1,723     0        3,783       ``3b9d213``
 =====  ==========  ============  ===========  =========  ======  ========  =======  ==========  =====================
 
 Hold is the worse of the slow and fast corners, and it was analysed only
@@ -387,6 +399,23 @@ read. The repair rows give the repair sessions' own figures, on
 parasitics estimated for the nets they changed, and the route rows the
 flow's extraction, one corner a session. These runs are recorded in the
 run record "Two ECO rounds on the slice, and the supply short".
+Q64 is a probe: K63's database with only the guides step of ``e1634be``
+(``flow/eco_guides.tcl``) and the ECO stage's route script, in a folder
+of its own with 6 threads, read by the flow's extraction. K64 is the third
+ECO round of ``e1634be`` on K63's database with 8 threads: its repair step
+(``flow/eco_paths.tcl``) was run by hand with the committed script and
+make's stamp then written, and the guides, route and extraction steps ran
+by hand in the recipe's order with the same scripts; E64 streams it
+through make (``make views-slice``). The stamp of K64 was renewed by hand
+after two comments of ``flow/eco_paths.tcl`` changed. G65 to E65 build
+the top of ``3b9d213`` on E64's views through make (``make views-top``)
+with 8 threads from global placement on, with the flow of ``e1634be``,
+whose clock tree stage then moved port registers to other leaves; F58's
+floorplan stands, as its inputs did not change. The repair row of K64
+gives its session's figures, on parasitics estimated for the nets it
+changed. These runs and the sign-off runs X64 (the slice, whole), X65 (the
+top, every group but drc, power, ir and levels) and X66 are recorded in
+the run record "Third ECO round on the slice, and the top on its views".
 
 2 Records
 =========

@@ -54,17 +54,3 @@ set fill_cells {}
 foreach tag $vt_tags {
   lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
-
-# ----------------------------------------------------------------------------
-# Port registers
-# ----------------------------------------------------------------------------
-
-# After the tree, a port register more than the spread from the port
-# registers' mean clock arrival moves to a leaf of its own branch within
-# the reach whose sinks stand nearest the mean (port_registers.tcl). On
-# E58's tree a reach of 40 um left three registers over 30 ps and one of
-# 80 um left one, u_texel_pipe.stage1_valid_reg at 120 ps, whose branch
-# has no nearer leaf.
-set port_register_spread 30.0
-set port_register_reach  80.0
-set port_register_fanout 30
