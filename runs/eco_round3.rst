@@ -114,7 +114,8 @@ X64 is a whole sign-off run of the slice on E64 (6 cores, beside the
 top's build). Its verdict is FAIL, on two items: the pending row of the
 LVS short, which no longer matched anything and has been removed, and a
 new port skew miss. X66 runs the lvs and clocks groups again with the
-pending list brought up to date, and LVS passes.
+pending list brought up to date (2 cores): LVS passes; its clocks group
+had not ended when this record was written.
 
 ==========================  ========================  ========================
 Item                        X51 (E50) / X58 (E56)     X64 (E64)
@@ -183,3 +184,63 @@ registers (``l2_req_addr[25]_reg`` first, 77.6 ps against 60 ps). The
 step therefore did not help, and was taken out of the flow. The worst
 slew pin is again the stage-2 gate copy's scan enable (611 ps), on a
 net of 62 loads over 260 um behind one BUFx24.
+
+5 The top again, without the port register step (E67)
+=====================================================
+
+``52d9c98`` takes the port register step out, and C67 to E67 build the
+top again from P65's placement through make. The route ended with no
+violation (D67, K67); the ECO stage's repair at the fast corner placed
+803 hold buffers. X67 ran every group of the top but drc (12 cores),
+with ``--record``, after X64. Its verdict is FAIL only on the pending row
+of the LVS short, which matched nothing and has been removed.
+
+===========================  =====================  =====================  =====================
+Item                         X52 (E53)              X60 (E58)              X67 (E67)
+===========================  =====================  =====================  =====================
+LVS                          passes                 VDD to VSS short       passes
+Placed setup at SS           -39.3 ps (P53)         -71.0 ps (P58)         -76.1 ps (P65)
+Setup at SS                  -243.4 ps              -263.9 ps              -247.8 ps (326 ends)
+Output setup at SS           -131.7 ps              -106.1 ps              -145.6 ps
+Hold, shift mode             -39.3 ps (FF)          -35.8 ps (FF)          -61.0 ps (SS)
+Port skew at SS              120 ps, 16 registers   141 ps, 2 registers    135.2 ps, 257 registers
+Clock slew at TT             n/a                    passes                 passes
+Slew pins over 320 ps, SS    492, up to 573 ps      505, up to 777 ps      502, up to 619 ps
+IR drop, VDD / VSS           3.66 / 4.89 %          3.66 / 4.88 %          3.71 / 4.95 %
+===========================  =====================  =====================  =====================
+
+Against X52 the top's LVS holds again, and every other figure of the
+table is worse. The worst setup path is ``lane_desc_ready[1]`` into the
+slices through the slice's view, whose own path into lane 1's descriptor
+gate stands at -188.2 ps; placement reads it at -76.1 ps. The IR drop
+rose with the slice's power, 57.9 mW in X64 against 57.1 mW in X58. The
+routed picture is ``runs/route_top_e67.png``.
+
+6 The project's checks
+======================
+
+``make checks`` on E64 and E67, with X64's and X67's reports:
+
+- four-state reset 12 of 12, slice index 5 of 5;
+- scan flush of the slice 16 of 16 and of the top 76 of 76 (38 chains
+  through the slices);
+- targets of the slice 4 of 4 (SLVT 17.3 %) and of the top 5 of 5
+  (channels 11.976 um, SLVT 3.2 %);
+- clock arrival across the levels 8 of 8: the slices' flops stand +6.4
+  to +16.0 ps from the top's mean at the slow corner and +20.1 to
+  +24.4 ps at the fast one (limit 47 ps);
+- IR drop across the levels fails: 4.44 % on VDD (0.73 % + 3.71 %) and
+  5.56 % on VSS (0.61 % + 4.95 %) against 3 %;
+- flat timing fails on setup: -293.9 ps at SS at lane 1's descriptor
+  gate in the south-west slice (46.0 ps worse than either level alone)
+  and -16.1 ps at FF at the same gate in the north-west slice, where both
+  levels alone pass; hold passes flat, +11.9 ps at SS and +1.0 ps at FF.
+
+7 What was not run
+==================
+
+The top's DRC was not run. The slice's third round was judged by its
+own extraction and by X64; its swapped clock buffers were not swapped
+back, and the slice and top were not rebuilt after the port skew miss
+was found. No placement change for the descriptor gate's enable logic
+was tried.

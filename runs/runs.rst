@@ -235,6 +235,12 @@ D65    dfu_top     detail route  -151.9       -18.5      -85.4   1,723     0    
 K65    dfu_top     ECO repair    n/a          n/a        +5.0    n/a       n/a      n/a         ``3b9d213``
 K65    dfu_top     ECO route     -244.2       -24.9      +4.0    n/a       0        3,783       ``3b9d213``
 E65    dfu_top     final         -225.6       -43.2      -207.9  1,723     0        3,783       ``3b9d213``
+C67    dfu_top     clock tree    -164.2       -31.2      -260.5  n/a       n/a      3,688       ``3b9d213``
+R67    dfu_top     global route  -148.4       -25.1      -284.5  1,684     n/a      3,688       ``3b9d213``
+D67    dfu_top     detail route  -168.7       -28.9      -95.6   1,684     0        3,688       ``3b9d213``
+K67    dfu_top     ECO repair    n/a          n/a        +5.0    n/a       n/a      n/a         ``3b9d213``
+K67    dfu_top     ECO route     -247.8       -30.8      +5.1    n/a       0        3,770       ``3b9d213``
+E67    dfu_top     final         -220.3       -48.1      -210.8  1,684     0        3,770       ``3b9d213``
 =====  ==========  ============  ===========  =========  ======  ========  =======  ==========  =====================
 
 Hold is the worse of the slow and fast corners, and it was analysed only
@@ -413,9 +419,14 @@ with 8 threads from global placement on, with the flow of ``e1634be``,
 whose clock tree stage then moved port registers to other leaves; F58's
 floorplan stands, as its inputs did not change. The repair row of K64
 gives its session's figures, on parasitics estimated for the nets it
-changed. These runs and the sign-off runs X64 (the slice, whole), X65 (the
-top, every group but drc, power, ir and levels) and X66 are recorded in
-the run record "Third ECO round on the slice, and the top on its views".
+changed. C67 to E67 build the top again from P65's placement through
+make with 8 threads, with the flow of ``52d9c98``, which takes the port
+register step out of the clock tree stage. The tree stage writes its
+report before that step ran in C65, so C65 and C67 read the same. These
+runs and the sign-off runs X64 (the slice, whole), X65 (the top, every
+group but drc, power, ir and levels), X66 (the slice's lvs and clocks
+groups) and X67 (the top, every group but drc) are recorded in the run
+record "Third ECO round on the slice, and the top on its views".
 
 2 Records
 =========

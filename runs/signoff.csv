@@ -28,15 +28,15 @@ dfu_top,bench_merged_7_3_3_3_handles_per_cycle,16
 dfu_top,bench_merged_handles_per_cycle,16
 dfu_top,bench_workload_end_ns,4734.5
 dfu_top,bench_workload_start_ns,598.5
-dfu_top,cell_area_um2,3760.23
+dfu_top,cell_area_um2,3769.66
 dfu_top,core_area_um2,169456
 dfu_top,die_area_um2,170367
 dfu_top,excepted_endpoints,0
 dfu_top,exceptions,4
-dfu_top,hold_slack_ns,-0.035804
+dfu_top,hold_slack_ns,-0.06101
 dfu_top,period_ns,0.94
-dfu_top,power_mw,258.411
-dfu_top,setup_slack_ns,-0.263934
+dfu_top,power_mw,261.644
+dfu_top,setup_slack_ns,-0.247845
 dfu_top,synth_cells,11122
 dfu_top,timed_endpoints,25502
-dfu_top,wire_length_um,942801
+dfu_top,wire_length_um,941018
