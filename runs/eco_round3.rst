@@ -114,8 +114,9 @@ X64 is a whole sign-off run of the slice on E64 (6 cores, beside the
 top's build). Its verdict is FAIL, on two items: the pending row of the
 LVS short, which no longer matched anything and has been removed, and a
 new port skew miss. X66 runs the lvs and clocks groups again with the
-pending list brought up to date (2 cores): LVS passes; its clocks group
-had not ended when this record was written.
+pending list brought up to date (2 cores): LVS passes. Its clocks group
+had not ended after two hours and was stopped, so the slice's port skew
+row is not confirmed by a run.
 
 ==========================  ========================  ========================
 Item                        X51 (E50) / X58 (E56)     X64 (E64)
@@ -213,8 +214,10 @@ Against X52 the top's LVS holds again, and every other figure of the
 table is worse. The worst setup path is ``lane_desc_ready[1]`` into the
 slices through the slice's view, whose own path into lane 1's descriptor
 gate stands at -188.2 ps; placement reads it at -76.1 ps. The IR drop
-rose with the slice's power, 57.9 mW in X64 against 57.1 mW in X58. The
-routed picture is ``runs/route_top_e67.png``.
+rose with the slice's power, 57.9 mW in X64 against 57.1 mW in X58. The routed picture is ``runs/route_top_e67.png``, and the report
+lines of D67 to E67, with the failing items of X64 and X67, are in
+``runs/route_k67_e67.txt``; those of K64 and E64 are in
+``runs/route_k64_e64.txt``.
 
 6 The project's checks
 ======================
@@ -239,7 +242,9 @@ routed picture is ``runs/route_top_e67.png``.
 7 What was not run
 ==================
 
-The top's DRC was not run. The slice's third round was judged by its
+The top's DRC was not run: its deck part needs the machine to itself for
+about six hours (``signoff/pending``). ``make checks-fails`` was not run,
+since no check changed. The slice's third round was judged by its
 own extraction and by X64; its swapped clock buffers were not swapped
 back, and the slice and top were not rebuilt after the port skew miss
 was found. No placement change for the descriptor gate's enable logic

@@ -45,7 +45,9 @@ against -16.5 ps) and hold (-5.8 against -6.5 ps), and the top's setup
 (120 against 135 ps) and placed setup (-39.3 against -76.1 ps). Both
 levels' worst path is `lane_desc_ready[1]` into lane 1's descriptor
 clock gate in the slice, whose routed wires give back what each repair
-gains. The record of the latest runs is `runs/eco_round3.rst`, and of
+gains. The record of the latest runs is `runs/eco_round3.rst`, with
+their report lines in `runs/route_k64_e64.txt` and
+`runs/route_k67_e67.txt`, and of
 those before `runs/eco_rounds.rst`, `runs/reset_mends.rst`,
 `runs/link_buffers.rst`, `runs/links_and_whole_runs.rst`,
 `runs/texel_columns.rst`, `runs/shared_nets.rst`,
