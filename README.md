@@ -64,10 +64,10 @@ have a typical view only, which sign-off and the flow derate by 10 %, and
 the top's figures rest on the slice's abstract and timing views. None of
 the worst paths named below starts or ends at an SRAM; how many of the
 other failing endpoints do was not counted. CI (`.ci/run`, with an empty
-HOME, from a clean clone) passed on commit `52d9c98` in 27.7 minutes
-(1,659 s, with the top's build on 8 threads beside it, against the aim
-of 20 minutes), and before on `b3ccce7` in 956 s; the commits after
-`52d9c98` change only records, pictures, the pending list and this file.
+HOME, from a clean clone) passed on commit `8f2a56e` in 22.4 minutes
+(1,346 s, against the aim of 20 minutes), and before on `52d9c98`
+(1,659 s, with the top's build on 8 threads beside it); the commits
+after `8f2a56e` change only records and this file.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
